@@ -123,8 +123,9 @@ usual valid and ready rules. A beat is transferred on a rising edge of
 unchanged until the beat is transferred. ``srs_valid`` may be dropped at any
 time.
 
-The block takes at most one SRS beat in any three consecutive cycles.
-``srs_ready`` is low for at least two cycles after each transferred beat.
+The block takes at most one SRS beat in any four consecutive cycles, the
+rate at which the weights leave. ``srs_ready`` is low for at least three
+cycles after each transferred beat.
 It also stays low while the deal waits for a partition with a free channel
 buffer, while the ingress pads a broken RBG, while BIST waits or runs, and
 while the core is in reset or waits for its configuration.

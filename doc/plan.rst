@@ -147,9 +147,12 @@ Mapping
 ~~~~~~~
 
 For user ``u`` and the antenna in row ``r``, column ``c``:
-``w = sat_16((sum_{s<16} rot(Wn[s][u], (c kx_s + r ky_s) mod 8) + 2^18) >> 19)``
-with ``kx_s = sel[s] >> 3`` and ``ky_s = sel[s] mod 8``. The weights of one
-user have unit norm over the 64 antennas in Q15, within rounding.
+``w = sat_16((sum_{s<16} rot(Wn[s][u], (-(c kx_s + r ky_s)) mod 8) + 2^18) >> 19)``
+with ``kx_s = sel[s] >> 3`` and ``ky_s = sel[s] mod 8``. The rotation undoes
+the DFT's phase, so that the SRS channel of the 64 antennas, multiplied by a
+user's weights, gives that user and no other (within the beams left out by
+the selection). The weights of one user have unit norm over the 64 antennas
+in Q15, within rounding.
 
 Partition
 ---------
@@ -372,3 +375,666 @@ gated by its chip enable inside ``ram_256x64``.
 
 The ``tap_tck`` domain keeps the asynchronous TRST that IEEE 1149.1 requires
 and is left out of scan, with the reset synchronizers' own flip-flops.
+
+Cycle budget
+------------
+
+Phases of one RBG
+~~~~~~~~~~~~~~~~~
+
+Each SRAM has one 64-bit port, so a phase takes at least as many cycles as
+its busiest RAM has accesses. The figures below hold at ``B = 16`` with four
+mapping lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - SRAM accesses
+     - cycles
+     - basis
+   * - loading
+     - 192 channel writes
+     - 192
+     - 64 beats, one in four cycles, three words each
+   * - copy
+     - 192 channel reads, 128 scratch writes
+     - about 200
+     - one channel read a cycle
+   * - Gram
+     - 576 scratch reads, 36 writes
+     - about 620
+     - row ``i`` is held in registers, so each of the 36 entries reads 16
+       words
+   * - LDL
+     - about 150 scratch accesses
+     - about 250
+     - 84 complex updates and eight reciprocal recurrences of 7 cycles
+   * - substitution
+     - 128 reads, 128 writes
+     - about 1,100
+     - 16 slots of 28 + 8 + 28 = 64 products, 1,024 in all
+   * - normalization
+     - 128 reads
+     - about 150
+     - one read a cycle
+   * - mapping
+     - 2,048 scratch reads, 256 weight writes
+     - 2,048
+     - 8 users x 64 antennas x 16 slots = 8,192 rotations over 4 lanes
+   * - egress
+     - 256 weight reads
+     - 256
+     - 64 beats, one in four cycles, four words each
+
+Loading runs beside the processing of the RBG before it, and egress beside
+the processing of the RBG after it, so a partition spends 4,368 cycles on
+each RBG: 2,320 from copy to normalization and 2,048 of mapping. The next
+RBG reaches mapping 2,320 cycles after the egress starts, long after the
+egress ends even behind seven others, so the weight RAM is never waited for
+at ``B = 16``.
+
+``status_rbg_cycles`` counts from the first read of the channel buffer to
+the last merge beat, that is 4,368 + 256 = 4,624 cycles when the merge takes
+the RBG at once. The merge takes RBGs one at a time in deal order, and each
+takes 256 cycles plus a switch of a few cycles (``d``, to be measured). The
+partitions keep, round after round, the spacing at which the deal started
+them. Were the deal to start them 192 cycles apart (one beat in three
+cycles), the merge would fall behind by 64 + d cycles an RBG, and the eighth
+RBG of a round would wait 7 x (64 + d) cycles and reach 5,072 + 7d, over the
+goal of 5,000. The deal therefore sends one beat in four cycles, the
+merge's own rate, so that the partitions start 256 cycles apart and the
+eighth RBG waits only 7d: 4,624 + 7d cycles, 4,680 at ``d = 8``.
+
+Carrier
+~~~~~~~
+
+Partitions take RBGs in strict rotation, so partition 0 takes RBGs 0, 8 to
+136, 18 of the 137, and the others 17 each. The SRS port delivers an RBG in
+256 cycles and the eight partitions together need 4,368 / 8 = 546, so the
+partitions set the pace, and the deal holds ``srs_ready`` low while it waits
+for a free channel buffer.
+
+The carrier ends with RBG 136 on partition 0. Its last weight beat leaves
+after the first RBG has been loaded (256 cycles and about 40 of DFT latency,
+to be measured), 18 RBGs of processing, one egress and about 10 cycles
+through the merge chain and the output FIFO:
+
+``296 + 18 x 4,368 + 256 + 10 = 79,186`` cycles, or 99.0 us,
+
+against the 90,000 cycles (112.5 us) of the specification. The round before
+it has left over 2,000 cycles earlier, so the merge does not delay the last
+RBG.
+
+Mapping takes ``ceil(8,192 / LANES)`` cycles and sets the lane count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - mapping
+     - processing
+     - RBG, merge free
+     - RBG, eighth of a round
+     - carrier
+   * - 2
+     - 4,096
+     - 6,416
+     - 6,672
+     - 7,176
+     - 115,986
+   * - 3
+     - 2,731
+     - 5,051
+     - 5,307
+     - 5,811
+     - 91,416
+   * - 4
+     - 2,048
+     - 4,368
+     - 4,624
+     - 5,128
+     - 79,122
+   * - 5
+     - 1,639
+     - 3,959
+     - 4,215
+     - 4,719
+     - 71,760
+   * - 6
+     - 1,366
+     - 3,686
+     - 3,942
+     - 4,446
+     - 66,846
+
+The eighth RBG is given with ``d = 8``. Two lanes miss both goals: 4,096
+cycles of mapping alone leave 904 for everything else in an RBG of 5,000,
+against the 2,576 that copy to normalization and egress need, and partition
+0's 18 RBGs then take 115,488 cycles. Three lanes miss both as well, by
+about 300 and 1,400 cycles. Four is the fewest that meets the carrier.
+
+Number ranges
+-------------
+
+The widths of the datapath arithmetic hold for every input, and saturation
+is reachable only where the table says so. ``F`` is ``max(CFG_FLOOR, 1)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - format
+     - bound
+     - saturation
+   * - SRS sample
+     - 12-bit I and Q
+     - -2,048 to 2,047
+     - 
+   * - DFT sum
+     - 32 bits
+     - 8 x 2,048 x sqrt(2) x 2^16, about 1.52 x 10^9, below 2^31
+     - none
+   * - beam value ``Y[kx][ky]``
+     - ``sat_12``
+     - up to 2,896 before the limit
+     - reachable for a coherent input near full scale whose beam falls off
+       the axes
+   * - beam power ``p_u(b)``
+     - 24 bits
+     - 2 x 2,048^2 = 2^23
+     - none
+   * - power sum ``S(b)``
+     - 27 bits
+     - 8 x 2^23 = 2^26
+     - none
+   * - scaled channel ``H << shH``
+     - 16 bits
+     - top bit at 14
+     - none
+   * - Gram entry ``G``
+     - 40-bit sum, stored 32
+     - 16 x 2^23 + 2^24 - 1, below 2^28
+     - none
+   * - ``G'``
+     - Q30, 32 bits
+     - diagonal in [0.5, 1); no entry exceeds the largest diagonal
+     - none
+   * - ``N``, ``V``, ``D``
+     - Q30, 32 bits
+     - below the diagonal of ``G'``
+     - none
+   * - ``L``
+     - Q16, 24 bits
+     - ``2^8 / sqrt(F)``
+     - reachable only for ``F`` below 4
+   * - reciprocal ``r``
+     - 18 bits
+     - (2^16, 2^17]
+     - 
+   * - ``Z``, ``Z'``, ``Y``
+     - 40-bit sum, stored 32
+     - about ``2^31 / F``
+     - reachable only with ``F`` near 1 and a pivot at the floor
+   * - ``y``
+     - 17 bits
+     - top bit at 15
+     - 
+   * - ``P_u``
+     - 37 bits
+     - 16 x 2 x 2^32 = 2^37
+     - none
+   * - ``R``
+     - 16 bits
+     - (2^15, 2^16)
+     - 
+   * - ``Wn``
+     - Q15, ``sat_16``
+     - 2^15
+     - reachable: a user whose weight lies in one component of one slot
+       gives 2^15, held at 32,767
+   * - mapping sum
+     - 35 bits
+     - 4 x 2^15 x 2^16 = 2^33
+     - none
+   * - antenna weight ``w``
+     - Q15, ``sat_16``
+     - 2^14
+     - none
+
+The beam value is the mean of eight rotated samples, so it can reach
+``2,048 x sqrt(2)`` in one component although every sample fits 12 bits.
+
+Since ``G[i][i]`` stays below 2^28, ``msb`` of the largest diagonal is at
+most 27 and ``n`` at least 2. The right shift that the arithmetic allows for
+a negative ``n`` never occurs. Every later Schur complement is bounded by
+its diagonal, which bounds ``N``, ``V`` and ``D``.
+
+``|N[i][j]|^2`` is at most ``D[j]`` times a diagonal below 2^30, and the
+pivot that divides it is at least ``f = F x 2^14``. Hence ``|L|`` is at most
+``sqrt(2^30 / f) = 2^8 / sqrt(F)``, which stays inside the 24-bit range of
+128 for ``F`` of 4 or more. The substitution divides ``H << shH``, below
+2^15, by pivots of at least ``F x 2^-16``, so ``|Y|`` reaches about
+``2^31 / F``, as Substitution notes.
+
+``Wn`` is ``y`` over the user's norm, so no component exceeds 2^15 in Q15.
+The mapping is the inverse 8x8 DFT scaled by 1/8, which keeps the norm over
+the 64 antennas. By Cauchy-Schwarz over at most 16 slots, each antenna's
+weight is at most ``(1/8) x sqrt(16) x 2^15 = 2^14``, so its ``sat_16`` is
+never reached.
+
+Pivot floor and loading
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``D[j]`` is the power of user ``j``'s channel that users 0 to ``j-1`` do
+not explain, plus the loading, relative to the largest diagonal, which lies
+in [0.5, 1). The floor ``F x 2^-16`` caps the gain that zero-forcing gives a
+nearly dependent user at about ``2^16 / F``. The default ``F = 16`` puts the
+floor at 2^-12 on this scale, 33 to 36 dB below the strongest user.
+
+The loading ``CFG_LOADING`` is added to every ``G[i][i]`` in the units of
+``|H|^2``. The default 256 is the power of a beam value of amplitude 16, or
+42 dB below a full-scale beam component. It keeps every pivot at least
+``256 x 2^n`` in Q30, and that exceeds the default floor ``16 x 2^14``
+whenever the largest diagonal is below 2^20. With the defaults, a pivot is
+therefore clamped only when the strongest user's diagonal reaches 2^20 and
+its users are nearly dependent.
+
+Floorplan
+---------
+
+Areas
+~~~~~
+
+The first estimate assumes an average instance of 0.166 um2: a sixth scan
+flip-flops (``SDFHx1``, 0.365 um2) and the rest about 0.126 um2. The SRAM
+(16.72 x 42.0 um) takes 156 standard-cell rows of 0.27 um, so it blocks
+16.72 x 42.12 = 704 um2 of rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - partition
+     - block
+   * - instances
+     - 26,000 and 4 SRAMs
+     - 18,000 of the top's own, 8 partitions
+   * - cell area
+     - 4,316 um2
+     - 2,988 um2
+   * - rows at 54%
+     - 7,993 um2
+     - 5,533 um2
+   * - SRAMs
+     - 2,817 um2
+     - 
+   * - core, first estimate
+     - 10,810 um2, near 104 x 104 um
+     - 454 x 256 um = 116,224 um2
+   * - first synthesis
+     - to be measured
+     - to be measured
+
+The partition's outline snaps to 385 rows (103.95 um) and the block's to 948
+rows (255.96 um). The block's area is eight partitions (86,528 um2), the
+spine (454 x 48 um, 21,792 um2), three channels of 10 x 208 um (6,240 um2)
+and a 4 um margin at the west and east edges (1,664 um2). The spine's height
+comes from its routing, and the top's cells fill about 14% of it.
+
+SLVT cells must stay at or below 28% of the instances (share to be
+measured).
+
+Outline
+~~~~~~~
+
+The block is a rectangle with the spine along its middle, west to east.
+Four partitions face it from the south (even ``p``) and four from the north
+(odd ``p``), with columns ``p/2`` at x = 4, 118, 232 and 346 um and 10 um
+channels between them. The partitions reach the north and south edges.
+
+Inside a partition, the four SRAMs stand in a row along the edge away from
+the spine, as two facing pairs (one mirrored) with their pins inward across
+a 10 um gap. The SRAM pins are all on the left edge, on M4, and each input
+needs room for about five hold buffers. The remaining band of about 62 x
+104 um holds the logic next to the partition's pins.
+
+Spine tracks
+~~~~~~~~~~~~
+
+Horizontal signals in the spine use M4 and M6, and vertical ones M5 and
+M7. The partitions route up to M6, so the top owns M7 over them. The power
+grid, fixed at floorplan and never thinned, is budgeted at 20% of the M5 to
+M7 tracks (the kit's stock grid takes about 18% of M5 and of M6) and
+none of M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - pitch
+     - tracks
+     - after straps
+   * - M4, horizontal
+     - 0.048 um
+     - 1,000 in the spine's 48 um
+     - 1,000
+   * - M6, horizontal
+     - 0.064 um
+     - 750 in the spine's 48 um
+     - 600
+   * - M5, vertical
+     - 0.048 um
+     - 2,166 across a 104 um column
+     - 1,733
+   * - M7, vertical
+     - 0.064 um
+     - 1,625 across a 104 um column
+     - 1,300
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - direction
+     - count
+     - share of the tracks
+   * - deal bus (beat, tags, valid and ready)
+     - along the spine
+     - 208
+     - 
+   * - configuration beside the deal
+     - along the spine
+     - 40
+     - 
+   * - merge chain (beat, tags, valid and ready)
+     - along the spine
+     - 272
+     - 
+   * - status, BIST and scan, worst cut
+     - along the spine
+     - about 150
+     - 
+   * - along the spine, total
+     - horizontal
+     - about 670
+     - 42% of 1,600
+   * - pins of one partition
+     - to its spine edge
+     - 557
+     - 18% of 3,033
+   * - pins of both partitions of a column
+     - across the spine
+     - 1,114
+     - 37% of 3,033
+
+A partition has 255 input and 302 output pins (``clk`` included), all on
+its spine edge. On M5 at every third track (0.144 um), the 104 um edge has
+722 sites. The rest of the tracks are left to the spine's own logic.
+
+Pin plan
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - west, within the spine
+     - ``srs_*``
+     - 208
+     - M4 at 0.096 um, about 20 um
+   * - east, within the spine
+     - ``weight_*``
+     - 272
+     - M4 at 0.096 um, about 26 um
+   * - north, middle channel and above
+     - ``apb_*``, ``tap_*``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - 92
+     - M5 and M7
+   * - south, middle channel
+     - ``scan_in``, ``scan_out``
+     - 34
+     - M5
+
+The north pins reach the spine through the middle channel or on M7 over the
+north partitions, which do not use M7.
+
+Timing budgets
+--------------
+
+Boundary paths
+~~~~~~~~~~~~~~
+
+A path between a top register and a partition register gives 60% of the
+period to the top and 40% to the partition. Each level's constraints charge
+the full setup uncertainty, and the derates are 5% early and late on cells
+and nets. The clock trees of the two ends share only the top's trunk, so
+about 300 ps of each tree is not common, and its derate costs each side
+about 15 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top
+     - partition
+   * - share of 1,250 ps
+     - 750 ps
+     - 500 ps
+   * - setup uncertainty
+     - -40 ps
+     - -40 ps
+   * - clock derate on the tree that is not common
+     - -15 ps
+     - -15 ps
+   * - left for data, setup included
+     - 695 ps
+     - 445 ps
+   * - after the 5% late data derate
+     - 662 ps
+     - 424 ps
+
+The partition's constraints set an input and an output delay of 750 ps on
+every data port, with a minimum of 0. Its ports are registered next to their
+pins, so its 424 ps holds one clock-to-output or one setup and a few microns
+of wire. The SRAMs have only a typical view, and the sign-off derate on
+them is 10%.
+
+Port budgets count from the mean clock arrival at the registers, and the
+sign-off clock check holds registers on port paths near that mean (for
+ASAP7, within 5% of the period or 30 ps). No useful skew is given to port
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside delay
+     - left inside, less uncertainty
+   * - ``srs_*``
+     - 500 ps of 1,250
+     - 710 ps
+   * - ``weight_*``
+     - 680 ps of 1,250
+     - 530 ps
+   * - ``apb_*``
+     - 4.0 ns of 10 ns
+     - 5.96 ns
+   * - ``tap_tms``, ``tap_tdi``
+     - 16 ns of 40 ns
+     - 23.96 ns
+   * - ``tap_tdo``, from the falling edge
+     - 16 ns of 40 ns
+     - 3.96 ns
+
+Hold uncertainty is 10 ps, and hold is closed at SS and at FF. Hold inside
+a block has been seen 4 to 6 ps worse in flat timing than in the block
+alone, so the partition keeps that much more hold margin of its own.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - target
+     - limit
+   * - partition ``clk`` pin to its flip-flops
+     - 300 ps
+     - 350 ps
+   * - block ``clk`` pin to each partition's ``clk`` pin
+     - about 200 ps
+     - 240 ps
+   * - block ``clk`` pin to any flip-flop
+     - about 500 ps
+     - 590 ps
+   * - skew within a partition
+     - 60 ps
+     - 80 ps
+   * - spread of the eight partition pin arrivals
+     - 20 ps
+     - 
+   * - skew across the hierarchy
+     - 100 ps
+     - 100 ps
+
+The top's trunk runs from the ``clk`` pin on the north edge down the middle
+channel to the centre of the spine, then as an H-tree along the spine to
+the eight partition pins, about 320 um in all. The top's own registers are
+balanced to the partitions' flip-flops, about 200 + 300 = 500 ps from the
+block's pin. The partition flip-flops then span 60 + 20 = 80 ps, and the
+top's registers may lie 10 ps beyond either end of that span.
+
+The top is balanced against the routed partition's views, one corner to a
+session. A view taken after clock tree synthesis has read about 40 ps off
+the routed block's latency. The SRAM clock pins are hung on the register
+tree, not on a separate macro tree. Clock pin slew at the typical corner is
+at most 60 ps.
+
+Measured insertion and skew at each level: to be measured.
+
+Power
+-----
+
+IR drop
+~~~~~~~
+
+Static drop must stay within 3% of 0.7 V on each rail, 21.0 mV, at 1.25
+times the peak power. Drop scales with current, so that is 2.4% (16.8 mV)
+at the peak power itself, split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at peak power
+     - per rail
+   * - partition
+     - 0.6%
+     - 4.2 mV
+   * - top
+     - 1.8%
+     - 12.6 mV
+   * - block
+     - 2.4%
+     - 16.8 mV
+
+The supply comes from a bump array at 50 um pitch over the whole block,
+VDD and VSS alternating. Over 454 x 256 um that is 9 x 5 sites, 45 bumps,
+22 or 23 a rail (exact count to be confirmed with the chip's array). M8 and
+M9 carry power and feed down to the partitions' grid. Drop is judged with
+the bumps themselves as the feed points, since a grid fed over all its top
+straps shows too little.
+
+Peak power, current per bump and measured drop: to be measured.
+
+SRAM power
+~~~~~~~~~~
+
+Each active SRAM counts 2.5 mW in all. The kit's Liberty gives an SRAM whose
+clock toggles every cycle about 2.3 mW (1.345 pJ on each edge at 800 MHz,
+2.15 mW, and 0.13 mW of leakage), and less at a lower duty. An SRAM is
+active when its chip enable is asserted in the power window, and the power
+setting adds ``max(0, 2.5 mW - P)`` for each active SRAM, where ``P`` is
+that SRAM's figure in the power report. The setting is a figure for each
+SRAM instance, so the sum is divided among the instances it applies to.
+Idle SRAMs have their clock gated by the chip enable and count their
+leakage alone.
+
+Power window
+~~~~~~~~~~~~
+
+The peak draw is all eight partitions in mapping while the DFT streams. The
+sustained run pauses the SRS source after RBG 7 until every partition
+reports mapping (phase 6), then streams. Partition 7 starts 7 x 256 = 1,792
+cycles after partition 0 and both map for 2,048 cycles, so all eight map
+together for about 256 cycles while RBG 8 passes through the DFT. The
+window holds both the mapping of all eight partitions and the DFT, and the
+run fails if no such window exists.
+
+About 20 SRAMs are active in the window (8 scratch, 8 weight and the
+channel RAMs that the deal loads), 50 mW at 2.5 mW each. Logic power and
+the window's bounds: to be measured.
+
+Test
+----
+
+Scan chains
+~~~~~~~~~~~
+
+Each partition has two scan chains on ``clk``. The top stitches 16 ``clk``
+chains: chain ``k`` runs through chain ``k mod 2`` of partition ``k/2`` and
+a share of the spine's ``clk`` registers, sized so that the 16 lengths lie
+within 10% of each other. Chain 16 holds the ``apb_pclk`` registers. Every
+chain stays in one clock domain and shifts at 100 MHz.
+
+The ASAP7 scan flip-flop has only an inverted output, so a chain can invert
+between ``scan_in`` and ``scan_out``. No chain ends on the first stage of a
+synchronizer. Chain lengths: to be measured.
+
+The ``tap_tck`` domain keeps its asynchronous TRST and is left out of scan,
+with the reset synchronizers' own flip-flops. During scan test
+``tap_trst_n`` is held low, so the TAP drives known values into the
+scanned logic.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ICG whose test enable is ``test_mode``, so all gates
+are open in test mode and the scanned registers behind them shift. A gate
+is also open while its domain's synchronized reset is asserted, so that
+flip-flops with a synchronous reset behind it are cleared. Each SRAM's clock
+is gated by its chip enable.
+
+With the test enable held at 1, the flow's timer passes no clock edge
+through the gate and leaves its registers untimed in shift mode. Sign-off
+times them, so shift-mode timing behind the gates is judged there.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``test_mode``, ``scan_en``
+     - use
+   * - functional
+     - 1.25 ns
+     - 0, 0
+     - traffic
+   * - shift
+     - 10 ns
+     - 1, 1
+     - scan load and unload
+   * - BIST
+     - 1.25 ns
+     - 0, 0
+     - March C- on all 32 SRAMs at speed
+
+``apb_pclk`` (10 ns) and ``tap_tck`` (40 ns) run in every mode.

@@ -1,0 +1,139 @@
+Othrys-PRC design review
+========================
+
+Two reviews of the specification found the cases below. Cases 1 to 11 come
+from the review of the plan and 12 to 17 from the second review. Every case
+has a fix in the specification and a test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - ``rbg_cycles`` counted from the first deal beat includes the wait
+       behind the previous RBG in the ping-pong channel buffers, 7,400 to
+       8,200 cycles against the goal of 5,000.
+     - serious
+     - The count starts at the first read of the channel buffer.
+     - workload run's figures
+   * - 2
+     - With one 64-bit port on each SRAM, loading takes 192 cycles, egress
+       256 and substitution about 1,024. The partition's ready would drop
+       in the middle of an RBG and overrun a skid buffer.
+     - serious
+     - The deal sends one beat in three cycles and the merge takes one in
+       four, and every access is counted in the cycle budget.
+     - workload run at 16 beams; a run with ``weight_ready`` toggling and
+       one with it held low
+   * - 3
+     - The kit's SRAM model ORs writes into a word, starts as X and drives X
+       in cycles without a read. The second RBG in a buffer then reads the
+       OR of both, and March C- fails on every SRAM.
+     - serious
+     - The project's own model, which overwrites.
+     - BIST on the final netlist of the partition and the block;
+       back-to-back RBGs through one channel buffer
+   * - 4
+     - Configuration applied between RBGs finds no gap in a sustained
+       carrier, or lands in the middle of an RBG.
+     - serious
+     - The configuration changes only between two deals and is copied for
+       each channel buffer with the first beat. The interface manual gives
+       the first RBG that a write reaches.
+     - APB write in the middle of a carrier
+   * - 5
+     - Mapping runs 16 slots while substitution writes only ``B``, so beams
+       of a 16-beam RBG leak into a following 12-beam one.
+     - moderate
+     - The valid mask zeroes the slots at and above ``B``.
+     - one partition given 16 beams, then 12
+   * - 6
+     - Padding the union to 8 beams does not give full rank. Two identical
+       users give a zero pivot, users on two beams give rank 2, and an
+       all-zero user divides by zero in normalization.
+     - moderate
+     - The pivot floor with saturation, and zero weights with a flag for a
+       zero norm.
+     - those three cases
+   * - 7
+     - An RBG cut short or restarted leaves a partition waiting for good,
+       or mixes two RBGs.
+     - serious
+     - The ingress pads the open RBG and drops beats until the next user 0,
+       row 0.
+     - malformed-input run
+   * - 8
+     - Scan chains that cross clock domains cannot shift.
+     - serious
+     - One clock domain to a chain, and the ``tap_tck`` domain left out of
+       scan.
+     - scan shift simulation; shift-mode timing
+   * - 9
+     - BIST requested during traffic waits for ever or overwrites RBGs in
+       flight.
+     - serious
+     - The deal stops at an RBG boundary, and BIST waits until every dealt
+       RBG has left.
+     - BIST in the middle of a carrier; BIST with ``weight_ready`` held low
+   * - 10
+     - Flip-flops with a synchronous reset behind a closed clock gate stay X
+       after reset.
+     - moderate
+     - Every clock gate is open during reset, and TRST clears the TAP
+       without a clock.
+     - four-state check after reset; core reset in mid-traffic; TRST
+       pulse with ``tap_tck`` stopped
+   * - 11
+     - The SRAM power setting was undefined, and idle RAMs whose clock ran
+       added about 36 mW.
+     - minor
+     - Each SRAM's clock is gated by its chip enable, and the setting adds
+       ``max(0, 2.5 mW - P)`` for each active SRAM, ``P`` being its figure
+       in the power report.
+     - power run
+   * - 12
+     - A BIST request in the middle of an RBG hangs the block, because the
+       open RBG never completes.
+     - serious
+     - The open RBG keeps accepting beats until it has 64, and is padded
+       after 1,024 idle cycles while BIST waits (interface manual, Broken
+       RBGs and TAP and memory BIST).
+     - MBIST requested in the middle of an RBG
+   * - 13
+     - Done and fail flags synchronized apart can read done with a stale
+       fail flag.
+     - serious
+     - The TAP side takes the flags only after the synchronized done state
+       has been stable for two ``tap_tck`` cycles.
+     - BIST run with a stuck bit and a read that shows done
+   * - 14
+     - The first RBG after a core reset can be solved with the default
+       configuration before the reload arrives.
+     - serious
+     - ``srs_ready`` stays low until the reloaded configuration has reached
+       the partitions (``STATUS.cfg_loaded``).
+     - core reset with a non-default configuration
+   * - 15
+     - The sustained run may never hold the peak that sizes the power grid.
+     - moderate
+     - The SRS source pauses after RBG 7 until every partition is mapping.
+     - workload run's peak window
+   * - 16
+     - A synchronized TRST release puts the TAP out of step with its
+       controller.
+     - serious
+     - ``tap_trst_n`` resets the TAP directly.
+     - TAP test reaching Shift-DR with TMS = 0, 1, 0, 0 right after release
+   * - 17
+     - An APB reset can corrupt the configuration while the core captures
+       it.
+     - serious
+     - The holding register is not cleared by the APB reset, and its
+       handshake runs on through it.
+     - APB reset in mid-traffic with a non-default configuration, then the
+       defaults on later RBGs
