@@ -1,0 +1,30 @@
+{
+  "top": "precoder",
+  "files": ["rtl/common/*.sv", "rtl/partition/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "apb_pclk", "period_ns": 10, "target_ns": 10},
+    {"port": "tap_tck", "period_ns": 40, "target_ns": 40}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "apb_presetn", "active": "low", "sync": false},
+    {"port": "tap_trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "precoder_tb",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/precoder_model.py",
+  "macros": ["fakeram_256x64", "precoder_partition"],
+  "platform": "asap7",
+  "flow": {"config": "flow/precoder/setup.tcl", "sdc": ["constraints/precoder/func.sdc"]},
+  "goal": {"figure": "bench_carrier_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
