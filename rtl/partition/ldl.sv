@@ -1,0 +1,626 @@
+module ldl (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              start,
+  input  logic signed [6:0] gram_shift,
+  input  logic [15:0]       cfg_floor,
+  output logic              ram_ce,
+  output logic              ram_we,
+  output logic [7:0]        ram_addr,
+  output logic [63:0]       ram_wdata,
+  input  logic [63:0]       ram_rdata,
+  output logic              done,
+  output logic              pivot_clamp
+);
+
+  // scratch words: G, then the working store with L, V and {D, p, r}
+  localparam logic [7:0] GRAM_BASE = 8'd128;
+  localparam logic [7:0] LOWER_BASE = 8'd164;
+  localparam logic [7:0] PRODUCT_BASE = 8'd192;
+  localparam logic [7:0] PIVOT_BASE = 8'd220;
+
+  // triangle indexes
+  function automatic logic [4:0] lower_index(input logic [2:0] i, input logic [2:0] k);
+    logic [4:0] offset;
+    case (i)
+      3'd2: offset = 5'd1;
+      3'd3: offset = 5'd3;
+      3'd4: offset = 5'd6;
+      3'd5: offset = 5'd10;
+      3'd6: offset = 5'd15;
+      3'd7: offset = 5'd21;
+      default: offset = 5'd0;
+    endcase
+    return offset + 5'(k);
+  endfunction
+
+  function automatic logic [5:0] upper_index(input logic [2:0] i, input logic [2:0] j);
+    logic [5:0] offset;
+    case (i)
+      3'd1: offset = 6'd8;
+      3'd2: offset = 6'd15;
+      3'd3: offset = 6'd21;
+      3'd4: offset = 6'd26;
+      3'd5: offset = 6'd30;
+      3'd6: offset = 6'd33;
+      3'd7: offset = 6'd35;
+      default: offset = 6'd0;
+    endcase
+    return offset + 6'(j) - 6'(i);
+  endfunction
+
+  // shift, then conjugate; the order matters only for a negative n
+  function automatic logic signed [39:0] scale_gram(input logic signed [31:0] x, input logic negate,
+                                                    input logic signed [6:0] shift);
+    logic signed [39:0] wide;
+    if (shift < 0) begin
+      wide = 40'(x) >>> (7'd0 - 7'(shift));
+    end else begin
+      wide = 40'(x) <<< 7'(shift);
+    end
+    return negate ? -wide : wide;
+  endfunction
+
+  function automatic logic signed [39:0] subtract_40(input logic signed [39:0] a, input logic signed [40:0] b);
+    logic signed [41:0] difference;
+    difference = 42'(a) - 42'(b);
+    if (difference > 42'sh7f_ffff_ffff) begin
+      return 40'sh7f_ffff_ffff;
+    end
+    if (difference < -42'sh80_0000_0000) begin
+      return -40'sh80_0000_0000;
+    end
+    return difference[39:0];
+  endfunction
+
+  function automatic logic signed [31:0] limit_32(input logic signed [39:0] x);
+    if (x > 40'sh00_7fff_ffff) begin
+      return 32'sh7fff_ffff;
+    end
+    if (x < -40'sh00_8000_0000) begin
+      return -32'sh8000_0000;
+    end
+    return x[31:0];
+  endfunction
+
+  // stored factors: L in registers, V in the working store
+  logic signed [23:0] lower_re [28];
+  logic signed [23:0] lower_im [28];
+  logic signed [31:0] column_re [8];
+  logic signed [31:0] column_im [8];
+  logic [27:0]        lower_ready;
+  logic [27:0]        product_ready;
+  logic [6:1]         port_busy;
+  logic [13:1]        port_held;
+
+  // column j runs entry j+1 ahead of the pivot entry j, so N[j+1][j] is ready
+  // when the first scaling of the column starts
+  logic               mac_busy;
+  logic [2:0]         mac_column;
+  logic [2:0]         mac_position;
+  logic [2:0]         mac_row;
+  logic [2:0]         mac_term;
+  logic               mac_pivot;
+  logic               mac_column_end;
+  logic               mac_first;
+  logic               mac_last;
+  logic               mac_dummy;
+  logic [4:0]         mac_lower;
+  logic [4:0]         mac_product;
+  logic               lower_coming;
+  logic               mac_ready;
+  logic               mac_fetch;
+
+  logic               valid_a;
+  logic               valid_b;
+  logic               dummy_a;
+  logic               dummy_b;
+  logic               first_a;
+  logic               first_b;
+  logic               last_a;
+  logic               last_b;
+  logic [2:0]         row_a;
+  logic [2:0]         row_b;
+  logic [2:0]         column_a;
+  logic [2:0]         column_b;
+  logic [4:0]         lower_a;
+  logic [4:0]         lower_b;
+  logic               bypass_hit;
+
+  logic               valid_1;
+  logic               valid_2;
+  logic               valid_3;
+  logic               valid_4;
+  logic               first_1;
+  logic               first_2;
+  logic               first_3;
+  logic               last_1;
+  logic               last_2;
+  logic               last_3;
+  logic               last_4;
+  logic [2:0]         row_1;
+  logic [2:0]         row_2;
+  logic [2:0]         row_3;
+  logic [2:0]         row_4;
+  logic [2:0]         column_1;
+  logic [2:0]         column_2;
+  logic [2:0]         column_3;
+  logic [2:0]         column_4;
+
+  logic signed [23:0] operand_l_re;
+  logic signed [23:0] operand_l_im;
+  logic signed [31:0] operand_v_re;
+  logic signed [31:0] operand_v_im;
+  logic signed [40:0] term_re;
+  logic signed [40:0] term_im;
+  logic signed [39:0] base_re;
+  logic signed [39:0] base_im;
+  logic signed [39:0] acc_re;
+  logic signed [39:0] acc_im;
+  logic signed [39:0] start_next_re;
+  logic signed [39:0] start_next_im;
+  logic signed [39:0] running_next_re;
+  logic signed [39:0] running_next_im;
+  logic signed [39:0] acc_next_re;
+  logic signed [39:0] acc_next_im;
+  logic signed [31:0] entry_re;
+  logic signed [31:0] entry_im;
+  logic               entry_final;
+  logic               entry_pivot;
+
+  // pivot and reciprocal
+  logic [29:0]        pivot_floor;
+  logic signed [39:0] floor_wide;
+  logic               below_floor;
+  logic               clamp_valid;
+  logic [31:0]        clamp_pivot;
+  logic [31:0]        pivot_hold;
+  logic               inverse_valid;
+  logic [16:0]        inverse;
+  logic [4:0]         inverse_exponent;
+  logic               inverse_full;
+
+  // scaling engine
+  logic               scale_busy;
+  logic               scale_take;
+  logic [2:0]         scale_next_column;
+  logic [2:0]         scale_column;
+  logic [3:0]         scale_row;
+  logic [2:0]         current_column;
+  logic [3:0]         current_row;
+  logic [4:0]         current_index;
+  logic               current_pivot_item;
+  logic               scale_active;
+  logic               scale_issue;
+  logic [16:0]        scale_inverse;
+  logic [4:0]         scale_exponent;
+  logic [31:0]        scale_pivot;
+
+  logic               scale_valid_1;
+  logic               pivot_item_1;
+  logic [4:0]         index_1;
+  logic [2:0]         scale_column_1;
+  logic signed [31:0] scale_operand_re;
+  logic signed [31:0] scale_operand_im;
+  logic signed [49:0] scaled_re;
+  logic signed [49:0] scaled_im;
+  logic               scale_valid_2;
+  logic               pivot_item_2;
+  logic [4:0]         index_2;
+  logic [2:0]         scale_column_2;
+  logic [4:0]         exponent_2;
+  logic [16:0]        inverse_2;
+  logic [31:0]        pivot_2;
+  logic signed [49:0] shifted_re;
+  logic signed [49:0] shifted_im;
+  logic signed [23:0] factor_re;
+  logic signed [23:0] factor_im;
+  logic               finish_3;
+
+  assign pivot_floor = (cfg_floor == 16'd0) ? 30'h4000 : {cfg_floor, 14'd0};
+  assign floor_wide = {10'd0, pivot_floor};
+
+  // term fetch, two cycles ahead of the multiply
+  always_comb begin
+    if (mac_column == 3'd7) begin
+      mac_row = 3'd7;
+    end else if (mac_position == 3'd0) begin
+      mac_row = mac_column + 3'd1;
+    end else if (mac_position == 3'd1) begin
+      mac_row = mac_column;
+    end else begin
+      mac_row = mac_column + mac_position;
+    end
+  end
+
+  assign mac_pivot = (mac_row == mac_column);
+  assign mac_column_end = (mac_column + mac_position == 3'd7) && ((mac_position != 3'd0) || (mac_column == 3'd7));
+  assign mac_dummy = (mac_column == 3'd0);
+  assign mac_first = (mac_term == 3'd0);
+  assign mac_last = mac_dummy || (mac_term == mac_column - 3'd1);
+  assign mac_lower = lower_index(mac_row, mac_term);
+  assign mac_product = lower_index(mac_column, mac_term);
+
+  // an L issued to the scaling engine by now reaches the multiplier in time
+  assign lower_coming = lower_ready[mac_lower]
+                        || (scale_valid_2 && !pivot_item_2 && (index_2 == mac_lower))
+                        || (scale_valid_1 && !pivot_item_1 && (index_1 == mac_lower))
+                        || (scale_issue && !current_pivot_item && (current_index == mac_lower));
+  assign mac_ready = mac_dummy || (lower_coming && product_ready[mac_product]);
+
+  // slots: V read one cycle after the fetch, G read three, V write seven
+  assign mac_fetch = mac_busy && mac_ready
+                     && !(!mac_dummy && (port_busy[1] || port_held[1]))
+                     && !(mac_first && (port_busy[3] || port_held[3] || scale_issue))
+                     && !(mac_last && !mac_pivot && port_held[7]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mac_busy <= 1'b0;
+      mac_column <= 3'd0;
+      mac_position <= 3'd0;
+      mac_term <= 3'd0;
+    end else if (start) begin
+      mac_busy <= 1'b1;
+      mac_column <= 3'd0;
+      mac_position <= 3'd0;
+      mac_term <= 3'd0;
+    end else if (mac_fetch) begin
+      if (!mac_last) begin
+        mac_term <= mac_term + 3'd1;
+      end else begin
+        mac_term <= 3'd0;
+        if (!mac_column_end) begin
+          mac_position <= mac_position + 3'd1;
+        end else if (mac_column != 3'd7) begin
+          mac_position <= 3'd0;
+          mac_column <= mac_column + 3'd1;
+        end else begin
+          mac_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_busy <= 6'd0;
+    end else begin
+      port_busy[1] <= port_busy[2];
+      port_busy[2] <= port_busy[3] || scale_issue || (mac_fetch && mac_first);
+      port_busy[3] <= port_busy[4];
+      port_busy[4] <= port_busy[5];
+      port_busy[5] <= port_busy[6];
+      port_busy[6] <= mac_fetch && mac_last && !mac_pivot;
+    end
+  end
+
+  // keep the first scaling write of a column off the port schedule of later terms,
+  // so the pivot recurrence never waits for the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_held <= 13'd0;
+    end else begin
+      port_held <= {mac_fetch && mac_last && mac_pivot, port_held[13:2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_a <= 1'b0;
+      valid_b <= 1'b0;
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
+    end else begin
+      valid_a <= mac_fetch;
+      valid_b <= valid_a;
+      valid_1 <= valid_b;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+      valid_4 <= valid_3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dummy_a <= mac_dummy;
+    first_a <= mac_first;
+    last_a <= mac_last;
+    row_a <= mac_row;
+    column_a <= mac_column;
+    lower_a <= mac_lower;
+    dummy_b <= dummy_a;
+    first_b <= first_a;
+    last_b <= last_a;
+    row_b <= row_a;
+    column_b <= column_a;
+    lower_b <= lower_a;
+    first_1 <= first_b;
+    last_1 <= last_b;
+    row_1 <= row_b;
+    column_1 <= column_b;
+    first_2 <= first_1;
+    last_2 <= last_1;
+    row_2 <= row_1;
+    column_2 <= column_1;
+    first_3 <= first_2;
+    last_3 <= last_2;
+    row_3 <= row_2;
+    column_3 <= column_2;
+    last_4 <= last_3;
+    row_4 <= row_3;
+    column_4 <= column_3;
+  end
+
+  // operands: V[j][k] from the read, L[i][k] from the registers or the scaling engine
+  assign bypass_hit = scale_valid_2 && !pivot_item_2 && (index_2 == lower_b);
+
+  always_comb begin
+    if (dummy_b) begin
+      operand_l_re = 24'sd0;
+      operand_l_im = 24'sd0;
+      operand_v_re = 32'sd0;
+      operand_v_im = 32'sd0;
+    end else begin
+      if (bypass_hit) begin
+        operand_l_re = factor_re;
+        operand_l_im = factor_im;
+      end else begin
+        operand_l_re = lower_re[lower_b];
+        operand_l_im = lower_im[lower_b];
+      end
+      operand_v_re = ram_rdata[63:32];
+      operand_v_im = ram_rdata[31:0];
+    end
+  end
+
+  // L[i][k] conj(V[j][k]) >> 16
+  complex_multiply u_multiply (
+    .clk(clk),
+    .load(valid_b),
+    .conj_a(1'b0),
+    .conj_b(1'b1),
+    .a_re(operand_l_re),
+    .a_im(operand_l_im),
+    .b_re(operand_v_re),
+    .b_im(operand_v_im),
+    .product_re(term_re),
+    .product_im(term_im)
+  );
+
+  // G'[i][j] = conj(G[j][i]) 2^n arrives with the first term
+  always_ff @(posedge clk) begin
+    if (valid_2 && first_2) begin
+      base_re <= scale_gram(ram_rdata[63:32], 1'b0, gram_shift);
+      base_im <= scale_gram(ram_rdata[31:0], 1'b1, gram_shift);
+    end
+  end
+
+  // both differences are formed, so the choice of start value is off the carry path
+  assign start_next_re = subtract_40(base_re, term_re);
+  assign start_next_im = subtract_40(base_im, term_im);
+  assign running_next_re = subtract_40(acc_re, term_re);
+  assign running_next_im = subtract_40(acc_im, term_im);
+  assign acc_next_re = first_3 ? start_next_re : running_next_re;
+  assign acc_next_im = first_3 ? start_next_im : running_next_im;
+
+  always_ff @(posedge clk) begin
+    if (valid_3) begin
+      acc_re <= acc_next_re;
+      acc_im <= acc_next_im;
+    end
+  end
+
+  assign entry_re = limit_32(acc_re);
+  assign entry_im = limit_32(acc_im);
+  assign entry_final = valid_4 && last_4;
+  assign entry_pivot = entry_final && (row_4 == column_4);
+
+  // N[i][j] waits here for its scaling, V[i][j] = N[i][j] goes to the RAM
+  always_ff @(posedge clk) begin
+    if (entry_final && !entry_pivot) begin
+      column_re[row_4] <= entry_re;
+      column_im[row_4] <= entry_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      product_ready <= 28'd0;
+    end else if (entry_final && !entry_pivot) begin
+      product_ready[lower_index(row_4, column_4)] <= 1'b1;
+    end
+  end
+
+  // D[j] = Re N[j][j], raised to the floor
+  assign below_floor = (acc_re < floor_wide);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clamp_valid <= 1'b0;
+      pivot_clamp <= 1'b0;
+    end else begin
+      clamp_valid <= entry_pivot;
+      pivot_clamp <= entry_pivot && below_floor;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_pivot) begin
+      if (below_floor) begin
+        clamp_pivot <= 32'(pivot_floor);
+      end else if (acc_re > 40'sh00_7fff_ffff) begin
+        clamp_pivot <= 32'h7fff_ffff;
+      end else begin
+        clamp_pivot <= acc_re[31:0];
+      end
+    end
+    if (clamp_valid) begin
+      pivot_hold <= clamp_pivot;
+    end
+  end
+
+  reciprocal u_reciprocal (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(clamp_valid),
+    .divisor(clamp_pivot),
+    .out_valid(inverse_valid),
+    .inverse(inverse),
+    .exponent(inverse_exponent)
+  );
+
+  // a result that finds the scaling engine busy waits here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inverse_full <= 1'b0;
+    end else if (start) begin
+      inverse_full <= 1'b0;
+    end else if (inverse_valid) begin
+      inverse_full <= scale_busy;
+    end else if (scale_take) begin
+      inverse_full <= 1'b0;
+    end
+  end
+
+  // items i = j+1..7, then the pivot word as row 8
+  assign scale_take = (inverse_valid || inverse_full) && !scale_busy;
+  assign scale_active = scale_busy || inverse_valid || inverse_full;
+  assign current_column = scale_busy ? scale_column : scale_next_column;
+  assign current_row = scale_busy ? scale_row : 4'(scale_next_column) + 4'd1;
+  assign current_pivot_item = current_row[3];
+  assign current_index = lower_index(current_row[2:0], current_column);
+  assign scale_issue = scale_active && !port_busy[3] && (current_pivot_item || product_ready[current_index]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scale_busy <= 1'b0;
+      scale_next_column <= 3'd0;
+      scale_column <= 3'd0;
+      scale_row <= 4'd0;
+    end else if (start) begin
+      scale_busy <= 1'b0;
+      scale_next_column <= 3'd0;
+    end else begin
+      if (scale_take) begin
+        scale_next_column <= scale_next_column + 3'd1;
+        scale_column <= scale_next_column;
+      end
+      if (scale_issue) begin
+        scale_busy <= !current_pivot_item;
+        scale_row <= current_row + 4'd1;
+      end else if (scale_take) begin
+        scale_busy <= 1'b1;
+        scale_row <= current_row;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scale_take) begin
+      scale_inverse <= inverse;
+      scale_exponent <= inverse_exponent;
+      scale_pivot <= pivot_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scale_valid_1 <= 1'b0;
+      scale_valid_2 <= 1'b0;
+      finish_3 <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      scale_valid_1 <= scale_issue;
+      scale_valid_2 <= scale_valid_1;
+      finish_3 <= scale_valid_2 && pivot_item_2 && (scale_column_2 == 3'd7);
+      done <= finish_3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scale_issue) begin
+      scale_operand_re <= column_re[current_row[2:0]];
+      scale_operand_im <= column_im[current_row[2:0]];
+    end
+    pivot_item_1 <= current_pivot_item;
+    index_1 <= current_index;
+    scale_column_1 <= current_column;
+  end
+
+  // first multiply by r_j, seven cycles after the last accumulate of D[j]
+  always_ff @(posedge clk) begin
+    scaled_re <= scale_operand_re * $signed({1'b0, scale_inverse});
+    scaled_im <= scale_operand_im * $signed({1'b0, scale_inverse});
+    pivot_item_2 <= pivot_item_1;
+    index_2 <= index_1;
+    scale_column_2 <= scale_column_1;
+    exponent_2 <= scale_exponent;
+    inverse_2 <= scale_inverse;
+    pivot_2 <= scale_pivot;
+  end
+
+  always_comb begin
+    shifted_re = scaled_re >>> (6'(exponent_2) + 6'd1);
+    shifted_im = scaled_im >>> (6'(exponent_2) + 6'd1);
+    if (shifted_re > 50'sh7f_ffff) begin
+      factor_re = 24'sh7f_ffff;
+    end else if (shifted_re < -50'sh80_0000) begin
+      factor_re = -24'sh80_0000;
+    end else begin
+      factor_re = shifted_re[23:0];
+    end
+    if (shifted_im > 50'sh7f_ffff) begin
+      factor_im = 24'sh7f_ffff;
+    end else if (shifted_im < -50'sh80_0000) begin
+      factor_im = -24'sh80_0000;
+    end else begin
+      factor_im = shifted_im[23:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scale_valid_2 && !pivot_item_2) begin
+      lower_re[index_2] <= factor_re;
+      lower_im[index_2] <= factor_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      lower_ready <= 28'd0;
+    end else if (scale_valid_2 && !pivot_item_2) begin
+      lower_ready[index_2] <= 1'b1;
+    end
+  end
+
+  // ram port: the slot reservations keep these exclusive
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ram_ce <= 1'b0;
+      ram_we <= 1'b0;
+    end else begin
+      ram_ce <= (mac_fetch && !mac_dummy) || (valid_b && first_b) || (entry_final && !entry_pivot) || scale_valid_2;
+      ram_we <= !(mac_fetch && !mac_dummy) && !(valid_b && first_b);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mac_fetch && !mac_dummy) begin
+      ram_addr <= PRODUCT_BASE + 8'(mac_product);
+    end else if (valid_b && first_b) begin
+      ram_addr <= GRAM_BASE + 8'(upper_index(column_b, row_b));
+    end else if (entry_final && !entry_pivot) begin
+      ram_addr <= PRODUCT_BASE + 8'(lower_index(row_4, column_4));
+      ram_wdata <= {entry_re, entry_im};
+    end else if (scale_valid_2 && pivot_item_2) begin
+      ram_addr <= PIVOT_BASE + 8'(scale_column_2);
+      ram_wdata <= {pivot_2, 10'd0, exponent_2, inverse_2};
+    end else begin
+      ram_addr <= LOWER_BASE + 8'(index_2);
+      ram_wdata <= {32'(factor_re), 32'(factor_im)};
+    end
+  end
+
+endmodule

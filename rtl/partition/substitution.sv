@@ -1,0 +1,549 @@
+module substitution #(
+  // slots solved side by side
+  parameter int GROUP = 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [4:0]  beam_count,
+  input  logic [3:0]  shift_h,
+  output logic        ram_ce,
+  output logic        ram_we,
+  output logic [7:0]  ram_addr,
+  output logic [63:0] ram_wdata,
+  input  logic [63:0] ram_rdata,
+  output logic        done,
+  output logic [31:0] y_max
+);
+
+  localparam int MEMBER_BITS = (GROUP > 1) ? $clog2(GROUP) : 1;
+  localparam logic [7:0] LOWER_BASE = 8'd164;
+  localparam logic [7:0] PIVOT_BASE = 8'd220;
+
+  function automatic logic [4:0] lower_index(input logic [2:0] i, input logic [2:0] k);
+    logic [4:0] offset;
+    case (i)
+      3'd2: offset = 5'd1;
+      3'd3: offset = 5'd3;
+      3'd4: offset = 5'd6;
+      3'd5: offset = 5'd10;
+      3'd6: offset = 5'd15;
+      3'd7: offset = 5'd21;
+      default: offset = 5'd0;
+    endcase
+    return offset + 5'(k);
+  endfunction
+
+  function automatic logic signed [39:0] subtract_40(input logic signed [39:0] a, input logic signed [40:0] b);
+    logic signed [41:0] difference;
+    difference = 42'(a) - 42'(b);
+    if (difference > 42'sh7f_ffff_ffff) begin
+      return 40'sh7f_ffff_ffff;
+    end
+    if (difference < -42'sh80_0000_0000) begin
+      return -40'sh80_0000_0000;
+    end
+    return difference[39:0];
+  endfunction
+
+  function automatic logic signed [31:0] limit_32(input logic signed [49:0] x);
+    if (x > 50'sh7fff_ffff) begin
+      return 32'sh7fff_ffff;
+    end
+    if (x < -50'sh8000_0000) begin
+      return -32'sh8000_0000;
+    end
+    return x[31:0];
+  endfunction
+
+  function automatic logic [31:0] magnitude(input logic signed [31:0] x);
+    return x[31] ? 32'd0 - 32'(x) : 32'(x);
+  endfunction
+
+  // factors, loaded from the working store
+  logic signed [23:0] lower_re [28];
+  logic signed [23:0] lower_im [28];
+  logic [16:0]        inverse [8];
+  logic [4:0]         exponent [8];
+  logic [27:0]        lower_ready;
+  logic               load_busy;
+  logic               load_done;
+  logic [5:0]         load_count;
+  logic               load_issue;
+  logic               load_valid_1;
+  logic               load_valid_2;
+  logic [5:0]         load_index_1;
+  logic [5:0]         load_index_2;
+
+  // Z of each slot in flight, replaced by Y entry by entry; the parity tells
+  // this group's entries from stale ones of the group before
+  logic signed [31:0] vector_re [GROUP][8];
+  logic signed [31:0] vector_im [GROUP][8];
+  logic               vector_solved [GROUP][8];
+  logic               vector_parity [GROUP][8];
+  logic               vector_final [GROUP][8];
+
+  logic [4:1]         port_busy;
+  logic [4:0]         slot_count;
+  logic [4:0]         count;
+  logic [3:0]         shift;
+
+  // term sequencer
+  logic               mac_busy;
+  logic [4:0]         group_base;
+  logic [4:0]         group_size;
+  logic               parity;
+  logic               backward;
+  logic [2:0]         entry;
+  logic [MEMBER_BITS-1:0]      member;
+  logic [2:0]         term;
+  logic               mac_dummy;
+  logic               mac_first;
+  logic               mac_last;
+  logic [4:0]         mac_lower;
+  logic [3:0]         mac_slot;
+  logic               operand_ready;
+  logic               pivot_ready;
+  logic               mac_ready;
+  logic               mac_issue;
+  logic               group_end;
+  logic [4:0]         next_base;
+  logic [4:0]         remaining;
+  logic               operand_bypass;
+  logic               pivot_bypass;
+  logic               write_final;
+  logic               write_backward;
+
+  logic               valid_1;
+  logic               valid_2;
+  logic               valid_3;
+  logic               valid_4;
+  logic               first_1;
+  logic               first_2;
+  logic               first_3;
+  logic               last_1;
+  logic               last_2;
+  logic               last_3;
+  logic               last_4;
+  logic               backward_1;
+  logic               backward_2;
+  logic               backward_3;
+  logic               backward_4;
+  logic               parity_1;
+  logic               parity_2;
+  logic               parity_3;
+  logic               parity_4;
+  logic [MEMBER_BITS-1:0]      member_1;
+  logic [MEMBER_BITS-1:0]      member_2;
+  logic [MEMBER_BITS-1:0]      member_3;
+  logic [MEMBER_BITS-1:0]      member_4;
+  logic [2:0]         entry_1;
+  logic [2:0]         entry_2;
+  logic [2:0]         entry_3;
+  logic [2:0]         entry_4;
+  logic [3:0]         slot_1;
+  logic [3:0]         slot_2;
+  logic [3:0]         slot_3;
+  logic [3:0]         slot_4;
+  logic               end_1;
+  logic               end_2;
+  logic               end_3;
+  logic               end_4;
+  logic               end_5;
+
+  logic signed [23:0] operand_a_re;
+  logic signed [23:0] operand_a_im;
+  logic signed [31:0] operand_b_re;
+  logic signed [31:0] operand_b_im;
+  logic signed [40:0] term_re;
+  logic signed [40:0] term_im;
+
+  logic signed [31:0] pivot_re;
+  logic signed [31:0] pivot_im;
+  logic [16:0]        pivot_inverse;
+  logic [4:0]         pivot_shift;
+  logic signed [49:0] scaled_re;
+  logic signed [49:0] scaled_im;
+  logic [4:0]         scaled_shift;
+  logic signed [49:0] shifted_re;
+  logic signed [49:0] shifted_im;
+
+  logic signed [39:0] base_re;
+  logic signed [39:0] base_im;
+  logic signed [39:0] acc_re;
+  logic signed [39:0] acc_im;
+  logic signed [39:0] start_next_re;
+  logic signed [39:0] start_next_im;
+  logic signed [39:0] running_next_re;
+  logic signed [39:0] running_next_im;
+  logic signed [39:0] acc_next_re;
+  logic signed [39:0] acc_next_im;
+  logic signed [31:0] result_re;
+  logic signed [31:0] result_im;
+  logic [31:0]        peak;
+  logic               peak_valid;
+
+  // loader: L words, then the pivot words
+  assign load_issue = load_busy && !port_busy[1] && !(mac_issue && mac_first && !backward);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_busy <= 1'b0;
+      load_count <= 6'd0;
+      load_valid_1 <= 1'b0;
+      load_valid_2 <= 1'b0;
+    end else begin
+      if (start) begin
+        load_busy <= 1'b1;
+        load_count <= 6'd0;
+      end else if (load_issue) begin
+        load_count <= load_count + 6'd1;
+        load_busy <= (load_count != 6'd35);
+      end
+      load_valid_1 <= load_issue;
+      load_valid_2 <= load_valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_index_1 <= load_count;
+    load_index_2 <= load_index_1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid_2) begin
+      if (load_index_2 < 6'd28) begin
+        lower_re[5'(load_index_2)] <= ram_rdata[55:32];
+        lower_im[5'(load_index_2)] <= ram_rdata[23:0];
+      end else begin
+        inverse[3'(load_index_2 - 6'd28)] <= ram_rdata[16:0];
+        exponent[3'(load_index_2 - 6'd28)] <= ram_rdata[21:17];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      lower_ready <= 28'd0;
+      load_done <= 1'b0;
+    end else if (load_valid_2) begin
+      if (load_index_2 < 6'd28) begin
+        lower_ready[5'(load_index_2)] <= 1'b1;
+      end
+      load_done <= (load_index_2 == 6'd35);
+    end
+  end
+
+  // forward entries 0..7, then backward entries 7..0, each for every slot of the group
+  assign mac_dummy = backward ? (entry == 3'd7) : (entry == 3'd0);
+  assign mac_first = backward ? (term == entry + 3'd1) || mac_dummy : (term == 3'd0);
+  assign mac_last = backward ? (term == 3'd7) : mac_dummy || (term == entry - 3'd1);
+  assign mac_lower = backward ? lower_index(term, entry) : lower_index(entry, term);
+  assign mac_slot = 4'(group_base) + 4'(member);
+
+  // a result in its last cycle of the pipeline is forwarded
+  assign write_final = valid_4 && last_4;
+  assign write_backward = backward_4;
+  assign operand_bypass = write_final && (member_4 == member) && (entry_4 == term)
+                          && (write_backward == backward) && (parity_4 == parity);
+  assign pivot_bypass = write_final && (member_4 == member) && (entry_4 == entry)
+                        && !write_backward && (parity_4 == parity);
+
+  assign operand_ready = mac_dummy
+                         || (lower_ready[mac_lower] && (operand_bypass
+                             || (vector_final[member][term] && (vector_solved[member][term] == backward)
+                                 && (vector_parity[member][term] == parity))));
+  assign pivot_ready = !backward || !mac_first
+                       || (load_done && (pivot_bypass
+                           || (vector_final[member][entry] && !vector_solved[member][entry]
+                               && (vector_parity[member][entry] == parity))));
+  assign mac_ready = operand_ready && pivot_ready;
+  assign mac_issue = mac_busy && mac_ready && !(mac_first && !backward && port_busy[1]);
+
+  // a count of 0 stands for 16, as in the other units
+  assign count = (beam_count == 5'd0) ? 5'd16 : beam_count;
+  assign remaining = slot_count - next_base;
+  assign next_base = group_base + group_size;
+  assign group_end = backward && (entry == 3'd0) && (32'(member) == 32'(group_size) - 1) && mac_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mac_busy <= 1'b0;
+      slot_count <= 5'd0;
+      shift <= 4'd0;
+      group_base <= 5'd0;
+      group_size <= 5'd0;
+      parity <= 1'b0;
+      backward <= 1'b0;
+      entry <= 3'd0;
+      member <= '0;
+      term <= 3'd0;
+    end else if (start) begin
+      mac_busy <= 1'b1;
+      slot_count <= count;
+      shift <= shift_h;
+      group_base <= 5'd0;
+      group_size <= (count > 5'(GROUP)) ? 5'(GROUP) : count;
+      parity <= 1'b0;
+      backward <= 1'b0;
+      entry <= 3'd0;
+      member <= '0;
+      term <= 3'd0;
+    end else if (mac_issue) begin
+      if (!mac_last) begin
+        term <= term + 3'd1;
+      end else if (32'(member) != 32'(group_size) - 1) begin
+        member <= member + 1'b1;
+        term <= backward ? ((entry == 3'd7) ? 3'd7 : entry + 3'd1) : 3'd0;
+      end else begin
+        member <= '0;
+        if (!backward) begin
+          if (entry == 3'd7) begin
+            backward <= 1'b1;
+            term <= 3'd7;
+          end else begin
+            entry <= entry + 3'd1;
+            term <= 3'd0;
+          end
+        end else if (entry != 3'd0) begin
+          entry <= entry - 3'd1;
+          term <= entry;
+        end else begin
+          backward <= 1'b0;
+          term <= 3'd0;
+          parity <= !parity;
+          group_base <= next_base;
+          group_size <= (remaining > 5'(GROUP)) ? 5'(GROUP) : remaining;
+          mac_busy <= (remaining != 5'd0);
+        end
+      end
+    end
+  end
+
+  // port slots ahead: an H read one cycle after issue, a Y write five
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_busy <= 4'd0;
+    end else begin
+      port_busy[1] <= port_busy[2];
+      port_busy[2] <= port_busy[3];
+      port_busy[3] <= port_busy[4];
+      port_busy[4] <= mac_issue && mac_last && backward;
+    end
+  end
+
+  // pipeline tags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
+      end_1 <= 1'b0;
+      end_2 <= 1'b0;
+      end_3 <= 1'b0;
+      end_4 <= 1'b0;
+      end_5 <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      valid_1 <= mac_issue;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+      valid_4 <= valid_3;
+      end_1 <= mac_issue && group_end && (remaining == 5'd0);
+      end_2 <= end_1;
+      end_3 <= end_2;
+      end_4 <= end_3;
+      end_5 <= end_4;
+      done <= end_5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_1 <= mac_first;
+    last_1 <= mac_last;
+    backward_1 <= backward;
+    parity_1 <= parity;
+    member_1 <= member;
+    entry_1 <= entry;
+    slot_1 <= mac_slot;
+    first_2 <= first_1;
+    last_2 <= last_1;
+    backward_2 <= backward_1;
+    parity_2 <= parity_1;
+    member_2 <= member_1;
+    entry_2 <= entry_1;
+    slot_2 <= slot_1;
+    first_3 <= first_2;
+    last_3 <= last_2;
+    backward_3 <= backward_2;
+    parity_3 <= parity_2;
+    member_3 <= member_2;
+    entry_3 <= entry_2;
+    slot_3 <= slot_2;
+    last_4 <= last_3;
+    backward_4 <= backward_3;
+    parity_4 <= parity_3;
+    member_4 <= member_3;
+    entry_4 <= entry_3;
+    slot_4 <= slot_3;
+  end
+
+  // operands: L[i][k] Z[k] forward, conj(L[k][i]) Y[k] backward
+  always_comb begin
+    if (mac_dummy) begin
+      operand_a_re = 24'sd0;
+      operand_a_im = 24'sd0;
+      operand_b_re = 32'sd0;
+      operand_b_im = 32'sd0;
+    end else begin
+      operand_a_re = lower_re[mac_lower];
+      operand_a_im = lower_im[mac_lower];
+      if (operand_bypass) begin
+        operand_b_re = result_re;
+        operand_b_im = result_im;
+      end else begin
+        operand_b_re = vector_re[member][term];
+        operand_b_im = vector_im[member][term];
+      end
+    end
+  end
+
+  complex_multiply u_multiply (
+    .clk(clk),
+    .load(mac_issue),
+    .conj_a(backward),
+    .conj_b(1'b0),
+    .a_re(operand_a_re),
+    .a_im(operand_a_im),
+    .b_re(operand_b_re),
+    .b_im(operand_b_im),
+    .product_re(term_re),
+    .product_im(term_im)
+  );
+
+  // Z' = Z r >> (p - 13) on the first backward term; p is at least 14,
+  // because every pivot is at least 2^14
+  always_ff @(posedge clk) begin
+    if (mac_issue && mac_first && backward) begin
+      if (pivot_bypass) begin
+        pivot_re <= result_re;
+        pivot_im <= result_im;
+      end else begin
+        pivot_re <= vector_re[member][entry];
+        pivot_im <= vector_im[member][entry];
+      end
+      pivot_inverse <= inverse[entry];
+      pivot_shift <= exponent[entry] - 5'd13;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scaled_re <= pivot_re * $signed({1'b0, pivot_inverse});
+    scaled_im <= pivot_im * $signed({1'b0, pivot_inverse});
+    scaled_shift <= pivot_shift;
+  end
+
+  assign shifted_re = scaled_re >>> scaled_shift;
+  assign shifted_im = scaled_im >>> scaled_shift;
+
+  // accumulator start: H << shH forward, Z' backward
+  always_ff @(posedge clk) begin
+    if (valid_2 && first_2) begin
+      if (backward_2) begin
+        base_re <= 40'(limit_32(shifted_re));
+        base_im <= 40'(limit_32(shifted_im));
+      end else begin
+        base_re <= 40'($signed(ram_rdata[23:12])) <<< shift;
+        base_im <= 40'($signed(ram_rdata[11:0])) <<< shift;
+      end
+    end
+  end
+
+  // both differences are formed, so the choice of start value is off the carry path
+  assign start_next_re = subtract_40(base_re, term_re);
+  assign start_next_im = subtract_40(base_im, term_im);
+  assign running_next_re = subtract_40(acc_re, term_re);
+  assign running_next_im = subtract_40(acc_im, term_im);
+  assign acc_next_re = first_3 ? start_next_re : running_next_re;
+  assign acc_next_im = first_3 ? start_next_im : running_next_im;
+
+  always_ff @(posedge clk) begin
+    if (valid_3) begin
+      acc_re <= acc_next_re;
+      acc_im <= acc_next_im;
+    end
+  end
+
+  assign result_re = limit_32(50'(acc_re));
+  assign result_im = limit_32(50'(acc_im));
+
+  always_ff @(posedge clk) begin
+    if (write_final) begin
+      vector_re[member_4][entry_4] <= result_re;
+      vector_im[member_4][entry_4] <= result_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUP; g++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (start) begin
+          vector_final[g][i] <= 1'b0;
+        end else if (write_final && (32'(member_4) == g) && (32'(entry_4) == i)) begin
+          vector_final[g][i] <= 1'b1;
+          vector_solved[g][i] <= write_backward;
+          vector_parity[g][i] <= parity_4;
+        end
+      end
+    end
+  end
+
+  // largest |Re Y| or |Im Y|
+  always_ff @(posedge clk) begin
+    if (magnitude(result_re) > magnitude(result_im)) begin
+      peak <= magnitude(result_re);
+    end else begin
+      peak <= magnitude(result_im);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peak_valid <= 1'b0;
+      y_max <= 32'd0;
+    end else begin
+      peak_valid <= write_final && write_backward;
+      if (start) begin
+        y_max <= 32'd0;
+      end else if (peak_valid && (peak > y_max)) begin
+        y_max <= peak;
+      end
+    end
+  end
+
+  // ram port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ram_ce <= 1'b0;
+      ram_we <= 1'b0;
+    end else begin
+      ram_ce <= (mac_issue && mac_first && !backward) || (write_final && write_backward) || load_issue;
+      ram_we <= write_final && write_backward;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mac_issue && mac_first && !backward) begin
+      ram_addr <= {1'b0, entry, mac_slot};
+    end else if (write_final && write_backward) begin
+      ram_addr <= {1'b0, entry_4, slot_4};
+    end else if (load_count < 6'd28) begin
+      ram_addr <= LOWER_BASE + 8'(load_count);
+    end else begin
+      ram_addr <= PIVOT_BASE + 8'(load_count - 6'd28);
+    end
+    ram_wdata <= {result_re, result_im};
+  end
+
+endmodule
