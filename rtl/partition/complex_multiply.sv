@@ -1,6 +1,5 @@
 module complex_multiply (
   input  logic               clk,
-  input  logic               load,
   input  logic               conj_a,
   input  logic               conj_b,
   input  logic signed [23:0] a_re,
@@ -29,15 +28,14 @@ module complex_multiply (
   assign a_im_signed = conj_a ? -25'(a_im) : 25'(a_im);
   assign b_im_signed = conj_b ? -33'(b_im) : 33'(b_im);
 
+  // free running, so each user takes its product three cycles after the operands
   always_ff @(posedge clk) begin
-    if (load) begin
-      left_re <= a_re;
-      left_im <= a_im_signed;
-      right_re <= b_re;
-      sum_a <= 26'(a_re) + 26'(a_im_signed);
-      difference_b <= 34'(b_im_signed) - 34'(b_re);
-      sum_b <= 34'(b_re) + 34'(b_im_signed);
-    end
+    left_re <= a_re;
+    left_im <= a_im_signed;
+    right_re <= b_re;
+    sum_a <= 26'(a_re) + 26'(a_im_signed);
+    difference_b <= 34'(b_im_signed) - 34'(b_re);
+    sum_b <= 34'(b_re) + 34'(b_im_signed);
   end
 
   always_ff @(posedge clk) begin

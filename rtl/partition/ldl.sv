@@ -10,7 +10,36 @@ module ldl (
   output logic [63:0]       ram_wdata,
   input  logic [63:0]       ram_rdata,
   output logic              done,
-  output logic              pivot_clamp
+  output logic              pivot_clamp,
+  output logic [4:0]        lower_read_index,
+  input  logic [23:0]       lower_read_re,
+  input  logic [23:0]       lower_read_im,
+  output logic              lower_write,
+  output logic [4:0]        lower_write_index,
+  output logic [23:0]       lower_write_re,
+  output logic [23:0]       lower_write_im,
+  output logic              column_write,
+  output logic [2:0]        column_write_index,
+  output logic [2:0]        column_read_index,
+  input  logic [31:0]       column_read_re,
+  input  logic [31:0]       column_read_im,
+  output logic [23:0]       multiply_a_re,
+  output logic [23:0]       multiply_a_im,
+  output logic [31:0]       multiply_b_re,
+  output logic [31:0]       multiply_b_im,
+  output logic [31:0]       base_re,
+  output logic [31:0]       base_im,
+  output logic              accumulate,
+  output logic              accumulate_first,
+  input  logic [39:0]       acc_re,
+  input  logic [31:0]       result_re,
+  input  logic [31:0]       result_im,
+  output logic [31:0]       scale_operand_re,
+  output logic [31:0]       scale_operand_im,
+  output logic [16:0]       scale_inverse,
+  output logic [4:0]        scale_shift,
+  input  logic signed [23:0] factor_re,
+  input  logic signed [23:0] factor_im
 );
 
   // scratch words: G, then the working store with L, V and {D, p, r}
@@ -49,45 +78,7 @@ module ldl (
     return offset + 6'(j) - 6'(i);
   endfunction
 
-  // shift, then conjugate; the order matters only for a negative n
-  function automatic logic signed [39:0] scale_gram(input logic signed [31:0] x, input logic negate,
-                                                    input logic signed [6:0] shift);
-    logic signed [39:0] wide;
-    if (shift < 0) begin
-      wide = 40'(x) >>> (7'd0 - 7'(shift));
-    end else begin
-      wide = 40'(x) <<< 7'(shift);
-    end
-    return negate ? -wide : wide;
-  endfunction
-
-  function automatic logic signed [39:0] subtract_40(input logic signed [39:0] a, input logic signed [40:0] b);
-    logic signed [41:0] difference;
-    difference = 42'(a) - 42'(b);
-    if (difference > 42'sh7f_ffff_ffff) begin
-      return 40'sh7f_ffff_ffff;
-    end
-    if (difference < -42'sh80_0000_0000) begin
-      return -40'sh80_0000_0000;
-    end
-    return difference[39:0];
-  endfunction
-
-  function automatic logic signed [31:0] limit_32(input logic signed [39:0] x);
-    if (x > 40'sh00_7fff_ffff) begin
-      return 32'sh7fff_ffff;
-    end
-    if (x < -40'sh00_8000_0000) begin
-      return -32'sh8000_0000;
-    end
-    return x[31:0];
-  endfunction
-
-  // stored factors: L in registers, V in the working store
-  logic signed [23:0] lower_re [28];
-  logic signed [23:0] lower_im [28];
-  logic signed [31:0] column_re [8];
-  logic signed [31:0] column_im [8];
+  // readiness of the factors in the shared stores, V in the working store
   logic [27:0]        lower_ready;
   logic [27:0]        product_ready;
   logic [6:1]         port_busy;
@@ -147,22 +138,6 @@ module ldl (
   logic [2:0]         column_3;
   logic [2:0]         column_4;
 
-  logic signed [23:0] operand_l_re;
-  logic signed [23:0] operand_l_im;
-  logic signed [31:0] operand_v_re;
-  logic signed [31:0] operand_v_im;
-  logic signed [40:0] term_re;
-  logic signed [40:0] term_im;
-  logic signed [39:0] base_re;
-  logic signed [39:0] base_im;
-  logic signed [39:0] acc_re;
-  logic signed [39:0] acc_im;
-  logic signed [39:0] start_next_re;
-  logic signed [39:0] start_next_im;
-  logic signed [39:0] running_next_re;
-  logic signed [39:0] running_next_im;
-  logic signed [39:0] acc_next_re;
-  logic signed [39:0] acc_next_im;
   logic signed [31:0] entry_re;
   logic signed [31:0] entry_im;
   logic               entry_final;
@@ -192,18 +167,17 @@ module ldl (
   logic               current_pivot_item;
   logic               scale_active;
   logic               scale_issue;
-  logic [16:0]        scale_inverse;
-  logic [4:0]         scale_exponent;
-  logic [31:0]        scale_pivot;
+  logic [16:0]        column_inverse;
+  logic [4:0]         column_exponent;
+  logic [31:0]        column_pivot;
 
   logic               scale_valid_1;
   logic               pivot_item_1;
   logic [4:0]         index_1;
   logic [2:0]         scale_column_1;
-  logic signed [31:0] scale_operand_re;
-  logic signed [31:0] scale_operand_im;
-  logic signed [49:0] scaled_re;
-  logic signed [49:0] scaled_im;
+  logic [4:0]         exponent_1;
+  logic [16:0]        inverse_1;
+  logic [31:0]        pivot_1;
   logic               scale_valid_2;
   logic               pivot_item_2;
   logic [4:0]         index_2;
@@ -211,10 +185,6 @@ module ldl (
   logic [4:0]         exponent_2;
   logic [16:0]        inverse_2;
   logic [31:0]        pivot_2;
-  logic signed [49:0] shifted_re;
-  logic signed [49:0] shifted_im;
-  logic signed [23:0] factor_re;
-  logic signed [23:0] factor_im;
   logic               finish_3;
 
   assign pivot_floor = (cfg_floor == 16'd0) ? 30'h4000 : {cfg_floor, 14'd0};
@@ -353,77 +323,43 @@ module ldl (
     column_4 <= column_3;
   end
 
-  // operands: V[j][k] from the read, L[i][k] from the registers or the scaling engine
+  // operands: V[j][k] from the read, L[i][k] from the store or the scaling engine
   assign bypass_hit = scale_valid_2 && !pivot_item_2 && (index_2 == lower_b);
+  assign lower_read_index = lower_b;
 
   always_comb begin
     if (dummy_b) begin
-      operand_l_re = 24'sd0;
-      operand_l_im = 24'sd0;
-      operand_v_re = 32'sd0;
-      operand_v_im = 32'sd0;
+      multiply_a_re = 24'd0;
+      multiply_a_im = 24'd0;
+      multiply_b_re = 32'd0;
+      multiply_b_im = 32'd0;
     end else begin
       if (bypass_hit) begin
-        operand_l_re = factor_re;
-        operand_l_im = factor_im;
+        multiply_a_re = factor_re;
+        multiply_a_im = factor_im;
       end else begin
-        operand_l_re = lower_re[lower_b];
-        operand_l_im = lower_im[lower_b];
+        multiply_a_re = lower_read_re;
+        multiply_a_im = lower_read_im;
       end
-      operand_v_re = ram_rdata[63:32];
-      operand_v_im = ram_rdata[31:0];
+      multiply_b_re = ram_rdata[63:32];
+      multiply_b_im = ram_rdata[31:0];
     end
   end
 
-  // L[i][k] conj(V[j][k]) >> 16
-  complex_multiply u_multiply (
-    .clk(clk),
-    .load(valid_b),
-    .conj_a(1'b0),
-    .conj_b(1'b1),
-    .a_re(operand_l_re),
-    .a_im(operand_l_im),
-    .b_re(operand_v_re),
-    .b_im(operand_v_im),
-    .product_re(term_re),
-    .product_im(term_im)
-  );
+  // L[i][k] conj(V[j][k]) >> 16, from G'[i][j] = conj(G[j][i]) 2^n
+  assign base_re = ram_rdata[63:32];
+  assign base_im = ram_rdata[31:0];
+  assign accumulate = valid_3;
+  assign accumulate_first = first_3;
 
-  // G'[i][j] = conj(G[j][i]) 2^n arrives with the first term
-  always_ff @(posedge clk) begin
-    if (valid_2 && first_2) begin
-      base_re <= scale_gram(ram_rdata[63:32], 1'b0, gram_shift);
-      base_im <= scale_gram(ram_rdata[31:0], 1'b1, gram_shift);
-    end
-  end
-
-  // both differences are formed, so the choice of start value is off the carry path
-  assign start_next_re = subtract_40(base_re, term_re);
-  assign start_next_im = subtract_40(base_im, term_im);
-  assign running_next_re = subtract_40(acc_re, term_re);
-  assign running_next_im = subtract_40(acc_im, term_im);
-  assign acc_next_re = first_3 ? start_next_re : running_next_re;
-  assign acc_next_im = first_3 ? start_next_im : running_next_im;
-
-  always_ff @(posedge clk) begin
-    if (valid_3) begin
-      acc_re <= acc_next_re;
-      acc_im <= acc_next_im;
-    end
-  end
-
-  assign entry_re = limit_32(acc_re);
-  assign entry_im = limit_32(acc_im);
+  assign entry_re = result_re;
+  assign entry_im = result_im;
   assign entry_final = valid_4 && last_4;
   assign entry_pivot = entry_final && (row_4 == column_4);
 
   // N[i][j] waits here for its scaling, V[i][j] = N[i][j] goes to the RAM
-  always_ff @(posedge clk) begin
-    if (entry_final && !entry_pivot) begin
-      column_re[row_4] <= entry_re;
-      column_im[row_4] <= entry_im;
-    end
-  end
+  assign column_write = entry_final && !entry_pivot;
+  assign column_write_index = row_4;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -434,7 +370,7 @@ module ldl (
   end
 
   // D[j] = Re N[j][j], raised to the floor
-  assign below_floor = (acc_re < floor_wide);
+  assign below_floor = ($signed(acc_re) < floor_wide);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -450,7 +386,7 @@ module ldl (
     if (entry_pivot) begin
       if (below_floor) begin
         clamp_pivot <= 32'(pivot_floor);
-      end else if (acc_re > 40'sh00_7fff_ffff) begin
+      end else if ($signed(acc_re) > 40'sh00_7fff_ffff) begin
         clamp_pivot <= 32'h7fff_ffff;
       end else begin
         clamp_pivot <= acc_re[31:0];
@@ -519,9 +455,9 @@ module ldl (
 
   always_ff @(posedge clk) begin
     if (scale_take) begin
-      scale_inverse <= inverse;
-      scale_exponent <= inverse_exponent;
-      scale_pivot <= pivot_hold;
+      column_inverse <= inverse;
+      column_exponent <= inverse_exponent;
+      column_pivot <= pivot_hold;
     end
   end
 
@@ -539,53 +475,37 @@ module ldl (
     end
   end
 
+  // the scaling multiplier takes N[i][j] r_j in the cycle of the issue; p is at
+  // least 14, because every pivot is at least the floor
+  assign column_read_index = current_row[2:0];
+  assign scale_operand_re = column_read_re;
+  assign scale_operand_im = column_read_im;
+  assign scale_inverse = scale_take ? inverse : column_inverse;
+  assign scale_shift = (scale_take ? inverse_exponent : column_exponent) - 5'd13;
+
   always_ff @(posedge clk) begin
-    if (scale_issue) begin
-      scale_operand_re <= column_re[current_row[2:0]];
-      scale_operand_im <= column_im[current_row[2:0]];
-    end
     pivot_item_1 <= current_pivot_item;
     index_1 <= current_index;
     scale_column_1 <= current_column;
+    exponent_1 <= scale_take ? inverse_exponent : column_exponent;
+    inverse_1 <= scale_inverse;
+    pivot_1 <= scale_take ? pivot_hold : column_pivot;
   end
 
   // first multiply by r_j, seven cycles after the last accumulate of D[j]
   always_ff @(posedge clk) begin
-    scaled_re <= scale_operand_re * $signed({1'b0, scale_inverse});
-    scaled_im <= scale_operand_im * $signed({1'b0, scale_inverse});
     pivot_item_2 <= pivot_item_1;
     index_2 <= index_1;
     scale_column_2 <= scale_column_1;
-    exponent_2 <= scale_exponent;
-    inverse_2 <= scale_inverse;
-    pivot_2 <= scale_pivot;
+    exponent_2 <= exponent_1;
+    inverse_2 <= inverse_1;
+    pivot_2 <= pivot_1;
   end
 
-  always_comb begin
-    shifted_re = scaled_re >>> (6'(exponent_2) + 6'd1);
-    shifted_im = scaled_im >>> (6'(exponent_2) + 6'd1);
-    if (shifted_re > 50'sh7f_ffff) begin
-      factor_re = 24'sh7f_ffff;
-    end else if (shifted_re < -50'sh80_0000) begin
-      factor_re = -24'sh80_0000;
-    end else begin
-      factor_re = shifted_re[23:0];
-    end
-    if (shifted_im > 50'sh7f_ffff) begin
-      factor_im = 24'sh7f_ffff;
-    end else if (shifted_im < -50'sh80_0000) begin
-      factor_im = -24'sh80_0000;
-    end else begin
-      factor_im = shifted_im[23:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (scale_valid_2 && !pivot_item_2) begin
-      lower_re[index_2] <= factor_re;
-      lower_im[index_2] <= factor_im;
-    end
-  end
+  assign lower_write = scale_valid_2 && !pivot_item_2;
+  assign lower_write_index = index_2;
+  assign lower_write_re = factor_re;
+  assign lower_write_im = factor_im;
 
   always_ff @(posedge clk) begin
     if (start) begin

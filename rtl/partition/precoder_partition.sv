@@ -187,33 +187,28 @@ module precoder_partition #(
     .gram_shift(gram_shift)
   );
 
-  ldl u_ldl (
+  solver u_solver (
     .clk(clk),
     .rst_n(core_rst_n),
-    .start(ldl_start),
+    .test_mode(test_mode),
+    .ram_rdata(scratch_rdata),
+    .ldl_start(ldl_start),
     .gram_shift(gram_shift),
     .cfg_floor(proc_cfg_floor),
-    .ram_ce(unit_ce[2]),
-    .ram_we(unit_we[2]),
-    .ram_addr(unit_addr[23:16]),
-    .ram_wdata(unit_wdata[191:128]),
-    .ram_rdata(scratch_rdata),
-    .done(ldl_done),
-    .pivot_clamp(pivot_clamp)
-  );
-
-  substitution u_substitution (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .start(substitution_start),
+    .ldl_ram_ce(unit_ce[2]),
+    .ldl_ram_we(unit_we[2]),
+    .ldl_ram_addr(unit_addr[23:16]),
+    .ldl_ram_wdata(unit_wdata[191:128]),
+    .ldl_done(ldl_done),
+    .pivot_clamp(pivot_clamp),
+    .substitution_start(substitution_start),
     .beam_count(beam_count),
     .shift_h(shift_h),
-    .ram_ce(unit_ce[3]),
-    .ram_we(unit_we[3]),
-    .ram_addr(unit_addr[31:24]),
-    .ram_wdata(unit_wdata[255:192]),
-    .ram_rdata(scratch_rdata),
-    .done(substitution_done),
+    .substitution_ram_ce(unit_ce[3]),
+    .substitution_ram_we(unit_we[3]),
+    .substitution_ram_addr(unit_addr[31:24]),
+    .substitution_ram_wdata(unit_wdata[255:192]),
+    .substitution_done(substitution_done),
     .y_max(y_max)
   );
 

@@ -1,6 +1,7 @@
 module substitution #(
   // slots solved side by side
-  parameter int GROUP = 2
+  parameter int GROUP = 2,
+  localparam int STORE_BITS = (GROUP > 1) ? $clog2(GROUP) + 3 : 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,7 +14,39 @@ module substitution #(
   output logic [63:0] ram_wdata,
   input  logic [63:0] ram_rdata,
   output logic        done,
-  output logic [31:0] y_max
+  output logic [31:0] y_max,
+  output logic [4:0]  lower_read_index,
+  input  logic [23:0] lower_read_re,
+  input  logic [23:0] lower_read_im,
+  output logic        lower_write,
+  output logic [4:0]  lower_write_index,
+  output logic [23:0] lower_write_re,
+  output logic [23:0] lower_write_im,
+  output logic        vector_write,
+  output logic [STORE_BITS-1:0] vector_write_index,
+  output logic [STORE_BITS-1:0] operand_read_index,
+  input  logic [31:0] operand_read_re,
+  input  logic [31:0] operand_read_im,
+  output logic [STORE_BITS-1:0] pivot_read_index,
+  input  logic [31:0] pivot_read_re,
+  input  logic [31:0] pivot_read_im,
+  output logic        multiply_conj,
+  output logic [23:0] multiply_a_re,
+  output logic [23:0] multiply_a_im,
+  output logic [31:0] multiply_b_re,
+  output logic [31:0] multiply_b_im,
+  output logic [31:0] base_re,
+  output logic [31:0] base_im,
+  output logic [3:0]  base_shift,
+  output logic        base_direct,
+  output logic        accumulate,
+  output logic        accumulate_first,
+  input  logic [31:0] result_re,
+  input  logic [31:0] result_im,
+  output logic [31:0] scale_operand_re,
+  output logic [31:0] scale_operand_im,
+  output logic [16:0] scale_inverse,
+  output logic [4:0]  scale_shift
 );
 
   localparam int MEMBER_BITS = (GROUP > 1) ? $clog2(GROUP) : 1;
@@ -34,35 +67,11 @@ module substitution #(
     return offset + 5'(k);
   endfunction
 
-  function automatic logic signed [39:0] subtract_40(input logic signed [39:0] a, input logic signed [40:0] b);
-    logic signed [41:0] difference;
-    difference = 42'(a) - 42'(b);
-    if (difference > 42'sh7f_ffff_ffff) begin
-      return 40'sh7f_ffff_ffff;
-    end
-    if (difference < -42'sh80_0000_0000) begin
-      return -40'sh80_0000_0000;
-    end
-    return difference[39:0];
-  endfunction
-
-  function automatic logic signed [31:0] limit_32(input logic signed [49:0] x);
-    if (x > 50'sh7fff_ffff) begin
-      return 32'sh7fff_ffff;
-    end
-    if (x < -50'sh8000_0000) begin
-      return -32'sh8000_0000;
-    end
-    return x[31:0];
-  endfunction
-
   function automatic logic [31:0] magnitude(input logic signed [31:0] x);
     return x[31] ? 32'd0 - 32'(x) : 32'(x);
   endfunction
 
-  // factors, loaded from the working store
-  logic signed [23:0] lower_re [28];
-  logic signed [23:0] lower_im [28];
+  // reciprocals, loaded from the working store after L
   logic [16:0]        inverse [8];
   logic [4:0]         exponent [8];
   logic [27:0]        lower_ready;
@@ -75,10 +84,8 @@ module substitution #(
   logic [5:0]         load_index_1;
   logic [5:0]         load_index_2;
 
-  // Z of each slot in flight, replaced by Y entry by entry; the parity tells
-  // this group's entries from stale ones of the group before
-  logic signed [31:0] vector_re [GROUP][8];
-  logic signed [31:0] vector_im [GROUP][8];
+  // Z of each slot in flight, replaced by Y entry by entry in the shared store;
+  // the parity tells this group's entries from stale ones of the group before
   logic               vector_solved [GROUP][8];
   logic               vector_parity [GROUP][8];
   logic               vector_final [GROUP][8];
@@ -151,35 +158,6 @@ module substitution #(
   logic               end_4;
   logic               end_5;
 
-  logic signed [23:0] operand_a_re;
-  logic signed [23:0] operand_a_im;
-  logic signed [31:0] operand_b_re;
-  logic signed [31:0] operand_b_im;
-  logic signed [40:0] term_re;
-  logic signed [40:0] term_im;
-
-  logic signed [31:0] pivot_re;
-  logic signed [31:0] pivot_im;
-  logic [16:0]        pivot_inverse;
-  logic [4:0]         pivot_shift;
-  logic signed [49:0] scaled_re;
-  logic signed [49:0] scaled_im;
-  logic [4:0]         scaled_shift;
-  logic signed [49:0] shifted_re;
-  logic signed [49:0] shifted_im;
-
-  logic signed [39:0] base_re;
-  logic signed [39:0] base_im;
-  logic signed [39:0] acc_re;
-  logic signed [39:0] acc_im;
-  logic signed [39:0] start_next_re;
-  logic signed [39:0] start_next_im;
-  logic signed [39:0] running_next_re;
-  logic signed [39:0] running_next_im;
-  logic signed [39:0] acc_next_re;
-  logic signed [39:0] acc_next_im;
-  logic signed [31:0] result_re;
-  logic signed [31:0] result_im;
   logic [31:0]        peak;
   logic               peak_valid;
 
@@ -210,15 +188,15 @@ module substitution #(
     load_index_2 <= load_index_1;
   end
 
+  assign lower_write = load_valid_2 && (load_index_2 < 6'd28);
+  assign lower_write_index = 5'(load_index_2);
+  assign lower_write_re = ram_rdata[55:32];
+  assign lower_write_im = ram_rdata[23:0];
+
   always_ff @(posedge clk) begin
-    if (load_valid_2) begin
-      if (load_index_2 < 6'd28) begin
-        lower_re[5'(load_index_2)] <= ram_rdata[55:32];
-        lower_im[5'(load_index_2)] <= ram_rdata[23:0];
-      end else begin
-        inverse[3'(load_index_2 - 6'd28)] <= ram_rdata[16:0];
-        exponent[3'(load_index_2 - 6'd28)] <= ram_rdata[21:17];
-      end
+    if (load_valid_2 && (load_index_2 >= 6'd28)) begin
+      inverse[3'(load_index_2 - 6'd28)] <= ram_rdata[16:0];
+      exponent[3'(load_index_2 - 6'd28)] <= ram_rdata[21:17];
     end
   end
 
@@ -390,100 +368,48 @@ module substitution #(
   end
 
   // operands: L[i][k] Z[k] forward, conj(L[k][i]) Y[k] backward
+  assign lower_read_index = mac_lower;
+  assign operand_read_index = STORE_BITS'({member, term});
+  assign pivot_read_index = STORE_BITS'({member, entry});
+  assign multiply_conj = backward;
+
   always_comb begin
     if (mac_dummy) begin
-      operand_a_re = 24'sd0;
-      operand_a_im = 24'sd0;
-      operand_b_re = 32'sd0;
-      operand_b_im = 32'sd0;
+      multiply_a_re = 24'd0;
+      multiply_a_im = 24'd0;
+      multiply_b_re = 32'd0;
+      multiply_b_im = 32'd0;
     end else begin
-      operand_a_re = lower_re[mac_lower];
-      operand_a_im = lower_im[mac_lower];
+      multiply_a_re = lower_read_re;
+      multiply_a_im = lower_read_im;
       if (operand_bypass) begin
-        operand_b_re = result_re;
-        operand_b_im = result_im;
+        multiply_b_re = result_re;
+        multiply_b_im = result_im;
       end else begin
-        operand_b_re = vector_re[member][term];
-        operand_b_im = vector_im[member][term];
+        multiply_b_re = operand_read_re;
+        multiply_b_im = operand_read_im;
       end
     end
   end
 
-  complex_multiply u_multiply (
-    .clk(clk),
-    .load(mac_issue),
-    .conj_a(backward),
-    .conj_b(1'b0),
-    .a_re(operand_a_re),
-    .a_im(operand_a_im),
-    .b_re(operand_b_re),
-    .b_im(operand_b_im),
-    .product_re(term_re),
-    .product_im(term_im)
-  );
+  // Z' = Z r >> (p - 13), taken by the scaling multiplier on the first backward
+  // term; p is at least 14, because every pivot is at least 2^14
+  assign scale_operand_re = pivot_bypass ? result_re : pivot_read_re;
+  assign scale_operand_im = pivot_bypass ? result_im : pivot_read_im;
+  assign scale_inverse = inverse[entry];
+  assign scale_shift = exponent[entry] - 5'd13;
 
-  // Z' = Z r >> (p - 13) on the first backward term; p is at least 14,
-  // because every pivot is at least 2^14
-  always_ff @(posedge clk) begin
-    if (mac_issue && mac_first && backward) begin
-      if (pivot_bypass) begin
-        pivot_re <= result_re;
-        pivot_im <= result_im;
-      end else begin
-        pivot_re <= vector_re[member][entry];
-        pivot_im <= vector_im[member][entry];
-      end
-      pivot_inverse <= inverse[entry];
-      pivot_shift <= exponent[entry] - 5'd13;
-    end
-  end
+  // accumulator start: H << shH forward, Z' from the scaling multiplier backward
+  assign base_re = 32'($signed(ram_rdata[23:12]));
+  assign base_im = 32'($signed(ram_rdata[11:0]));
+  assign base_shift = shift;
+  assign base_direct = backward_2;
 
-  always_ff @(posedge clk) begin
-    scaled_re <= pivot_re * $signed({1'b0, pivot_inverse});
-    scaled_im <= pivot_im * $signed({1'b0, pivot_inverse});
-    scaled_shift <= pivot_shift;
-  end
+  assign accumulate = valid_3;
+  assign accumulate_first = first_3;
 
-  assign shifted_re = scaled_re >>> scaled_shift;
-  assign shifted_im = scaled_im >>> scaled_shift;
-
-  // accumulator start: H << shH forward, Z' backward
-  always_ff @(posedge clk) begin
-    if (valid_2 && first_2) begin
-      if (backward_2) begin
-        base_re <= 40'(limit_32(shifted_re));
-        base_im <= 40'(limit_32(shifted_im));
-      end else begin
-        base_re <= 40'($signed(ram_rdata[23:12])) <<< shift;
-        base_im <= 40'($signed(ram_rdata[11:0])) <<< shift;
-      end
-    end
-  end
-
-  // both differences are formed, so the choice of start value is off the carry path
-  assign start_next_re = subtract_40(base_re, term_re);
-  assign start_next_im = subtract_40(base_im, term_im);
-  assign running_next_re = subtract_40(acc_re, term_re);
-  assign running_next_im = subtract_40(acc_im, term_im);
-  assign acc_next_re = first_3 ? start_next_re : running_next_re;
-  assign acc_next_im = first_3 ? start_next_im : running_next_im;
-
-  always_ff @(posedge clk) begin
-    if (valid_3) begin
-      acc_re <= acc_next_re;
-      acc_im <= acc_next_im;
-    end
-  end
-
-  assign result_re = limit_32(50'(acc_re));
-  assign result_im = limit_32(50'(acc_im));
-
-  always_ff @(posedge clk) begin
-    if (write_final) begin
-      vector_re[member_4][entry_4] <= result_re;
-      vector_im[member_4][entry_4] <= result_im;
-    end
-  end
+  assign vector_write = write_final;
+  assign vector_write_index = STORE_BITS'({member_4, entry_4});
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUP; g++) begin
