@@ -1,30 +1,86 @@
 {
   "top": "precoder",
-  "files": ["rtl/common/*.sv", "rtl/partition/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/partition/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "apb_pclk", "period_ns": 10, "target_ns": 10},
-    {"port": "tap_tck", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "tap_tck",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_presetn", "active": "low", "sync": false},
-    {"port": "tap_trst_n", "active": "low", "sync": false}
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "precoder_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/*.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=union",
+      "+test=review",
+      "+test=malformed",
+      "+test=apb",
+      "+test=resets",
+      "+test=tap",
+      "+test=bist_traffic",
+      "+test=bist_stuck +ram_stuck=u_partition_5.u_ram_scratch"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/precoder_model.py",
-  "macros": ["fakeram_256x64", "precoder_partition"],
+  "macros": [
+    "fakeram_256x64",
+    "precoder_partition"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/precoder/setup.tcl", "sdc": ["constraints/precoder/func.sdc"]},
-  "goal": {"figure": "bench_carrier_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/precoder/setup.tcl",
+    "sdc": [
+      "constraints/precoder/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_carrier_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
