@@ -172,6 +172,9 @@ RAM and the weight RAM. A read gives its data in the next cycle.
    * - channel
      - ``24u + 3kx + w``
      - bits ``[64w+63:64w]`` of the deal beat of user ``u``, column ``kx``
+   * - channel
+     - ``192 + b`` (192 to 255)
+     - ``S(b)`` in ``[26:0]``, written by the union only when it pads
    * - scratch
      - ``16u + s`` (0 to 127)
      - ``H[u][s]`` in ``[23:0]`` (I upper), overwritten by
@@ -191,10 +194,15 @@ Phases
 ~~~~~~
 
 Loading writes a deal beat as three words, so it takes 192 cycles and runs
-beside the processing of the RBG before it. ``deal_ingress`` tracks each
-user's two strongest beams and the power sums ``S(b)`` as the beats pass,
-and ``beam_union`` forms the slot list once the last beat is in. Processing
-then runs these phases in turn.
+beside the processing of the RBG before it. Once the last beat is in,
+``beam_union`` reads the loaded buffer back, whose RAM is idle until its
+copy phase: one pass of 192 reads finds each user's two strongest beams, and
+only when the union has fewer than 8 beams a second pass sums ``S(b)`` into
+the buffer's spare words and one pass of 64 reads picks each padding beam.
+This takes 265 cycles, or 976 with six padding beams, well inside the 1,792
+cycles that strict rotation leaves between two loads of one partition, and
+keeps no power of a beam in registers. ``deal_ready`` stays low until the
+union is done. Processing then runs these phases in turn.
 
 .. list-table::
    :header-rows: 1
@@ -212,11 +220,11 @@ then runs these phases in turn.
      - 576 scratch reads, 36 writes
      - about 620
    * - LDL
-     - ``ldl``
+     - ``ldl`` in ``solver``
      - about 150 scratch accesses
      - about 250
    * - substitution
-     - ``substitution``
+     - ``substitution`` in ``solver``
      - 128 reads, 128 writes of ``H`` and ``Y``
      - about 1,100
    * - normalization

@@ -72,9 +72,6 @@ module precoder_partition #(
   logic [15:0]  buffer_rbg;
   logic [47:0]  buffer_cfg_loading;
   logic [31:0]  buffer_cfg_floor;
-  logic [95:0]  strong_beams;
-  logic [5:0]   power_index;
-  logic [26:0]  power_sum;
   logic         union_done;
   logic [1:0]   buffer_free;
   logic         bist_active;
@@ -103,10 +100,7 @@ module precoder_partition #(
     .load_buffer(load_buffer),
     .buffer_rbg(buffer_rbg),
     .buffer_cfg_loading(buffer_cfg_loading),
-    .buffer_cfg_floor(buffer_cfg_floor),
-    .strong_beams(strong_beams),
-    .power_index(power_index),
-    .power_sum(power_sum)
+    .buffer_cfg_floor(buffer_cfg_floor)
   );
 
   logic         copy_start;
@@ -118,6 +112,11 @@ module precoder_partition #(
   logic [63:0]  copy_rdata;
   logic         copy_done;
   logic [3:0]   shift_h;
+  logic         scan_ce;
+  logic         scan_we;
+  logic [7:0]   scan_addr;
+  logic [26:0]  scan_wdata;
+  logic [63:0]  scan_rdata;
   logic [5:0]   unit_ce;
   logic [5:0]   unit_we;
   logic [47:0]  unit_addr;
@@ -128,9 +127,11 @@ module precoder_partition #(
     .rst_n(core_rst_n),
     .union_start(load_end),
     .union_buffer(load_buffer),
-    .strong_beams(strong_beams),
-    .power_index(power_index),
-    .power_sum(power_sum),
+    .scan_ce(scan_ce),
+    .scan_we(scan_we),
+    .scan_addr(scan_addr),
+    .scan_wdata(scan_wdata),
+    .scan_rdata(scan_rdata),
     .union_done(union_done),
     .copy_start(copy_start),
     .copy_buffer(copy_buffer),
@@ -400,6 +401,11 @@ module precoder_partition #(
         channel_we[k] = 1'b1;
         channel_addr[k] = ingress_addr;
         channel_wdata[k] = ingress_wdata;
+      end else if (load_buffer == 1'(k) && scan_ce) begin
+        channel_ce[k] = 1'b1;
+        channel_we[k] = scan_we;
+        channel_addr[k] = scan_addr;
+        channel_wdata[k] = 64'(scan_wdata);
       end else begin
         channel_ce[k] = copy_ce && copy_buffer == 1'(k);
         channel_we[k] = 1'b0;
@@ -430,6 +436,7 @@ module precoder_partition #(
   end
 
   assign copy_rdata = copy_buffer ? channel_rdata[1] : channel_rdata[0];
+  assign scan_rdata = load_buffer ? channel_rdata[1] : channel_rdata[0];
 
   ram_256x64 u_ram_channel_0 (
     .clk(clk),
