@@ -1,0 +1,193 @@
+proc flow_setup {} {
+    set ::level $::env(LEVEL)
+    if {![info exists ::env(FLOW_BUILD)]} { set ::env(FLOW_BUILD) build }
+    set ::kit_releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+    set ::test_controls {test_mode scan_en}
+    set ::wire_rc_layer_clock M5
+    set ::scan_outputs {}
+    array set ::block_libs {SS {} FF {} TT {}}
+    uplevel #0 [list source flow/$::level/setup.tcl]
+    file mkdir $::build $::build/reports
+}
+
+proc fail {message} {
+    puts "FLOW FAILED: $message"
+    exit 1
+}
+
+# kit
+proc kit_libs {corner} {
+    set found {}
+    foreach vt $::vts {
+        foreach {family release} $::kit_releases {
+            lappend found {*}[glob $::kit/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${corner}_nldm_$release.lib*]
+        }
+    }
+    return [concat $found $::macro_libs $::block_libs($corner)]
+}
+
+proc read_kit {{corner ""}} {
+    if {$corner eq ""} { set corner $::corner }
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+    foreach lib [kit_libs $corner] { read_liberty $lib }
+}
+
+proc load_stage {name {corner ""}} {
+    read_kit $corner
+    read_db $::build/$name.odb
+}
+
+proc save_stage {name {netlist 0}} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+    if {$netlist} { write_verilog $::build/$name.v }
+}
+
+# constraints
+# every query in an SDC has to find something, so a renamed port or pin stops the flow
+proc read_strict_sdc {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::strict_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [uplevel 1 [list ::strict_QUERY {*}$args]]
+            if {![llength $found] && "-quiet" ni $args} {
+                fail "[info script]: QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set result [catch {read_sdc $file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::strict_$query ::$query
+    }
+    if {$result} { fail "$file: $message" }
+}
+
+# the flow times with the test controls free, so that shift paths get hold repair too
+proc read_constraints {mode {free_test_controls 1}} {
+    read_strict_sdc $::sdc_dir/$mode.sdc
+    if {$free_test_controls} {
+        foreach port $::test_controls { unset_case_analysis [get_ports $port] }
+    }
+    source $::kit/setRC.tcl
+    set_wire_rc -clock -layer $::wire_rc_layer_clock
+    set_dont_use $::dont_use
+}
+
+# a register that the RTL loads with a constant is kept, and its data pin hangs on a tie cell
+proc tied {pin} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} { return 0 }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} { return 0 }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match TIE* $master]} { return 1 }
+        if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return 0
+}
+
+proc check_endpoints {{excused {}}} {
+    set open {}
+    foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+        set name [get_full_name $pin]
+        if {[llength [lmap pattern $excused { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
+        set slack [get_property $pin slack_max]
+        if {($slack eq "INF" || abs($slack) > 1e20) && ![tied $pin]} { lappend open $name }
+    }
+    if {[llength $open]} {
+        fail "[llength $open] unconstrained endpoints, such as [lrange $open 0 4]"
+    }
+    puts "endpoints: every one constrained"
+}
+
+# layout checks
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {![$inst isPlaced]} { fail "macro $name is not placed" }
+        set box [$inst getBBox]
+        foreach value [list [$box xMin] [$box yMin]] {
+            if {$value % $grid} { fail "macro $name is off the manufacturing grid" }
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            fail "macro $name lies outside the core"
+        }
+        foreach {other llx lly urx ury} $boxes {
+            if {[$box xMin] < $urx && $llx < [$box xMax] && [$box yMin] < $ury && $lly < [$box yMax]} {
+                fail "macros $name and $other overlap"
+            }
+        }
+        lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    puts "macros: [expr {[llength $boxes] / 5}] legal"
+}
+
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        fail "[llength $open] supply pins unconnected, such as [lrange $open 0 4]"
+    }
+    foreach net [list $::power_net $::ground_net] {
+        set found [$block findNet $net]
+        if {$found eq "NULL" || ![$found isSpecial] || [llength [$found getBTerms]] == 0} {
+            fail "supply net $net has no pins"
+        }
+        if {[llength [$found getSWires]] == 0} { fail "supply net $net has no grid" }
+    }
+    puts "supplies: every pin connected"
+}
+
+# figures
+proc utilization {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* [$master getName]]} continue
+        set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+    }
+    expr {$used / ([$core dx] * double([$core dy]))}
+}
+
+proc report_figures {stage} {
+    set file $::build/reports/$stage.txt
+    set cells 0
+    set flops 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        incr cells
+        if {[string match SDFH* [[$inst getMaster] getName]] || [string match DFF* [[$inst getMaster] getName]]} { incr flops }
+    }
+    set out [open $file w]
+    puts $out "stage $stage"
+    puts $out "instances $cells"
+    puts $out "flops $flops"
+    puts $out [format "utilization %.1f%%" [expr {100 * [utilization]}]]
+    puts $out [format "wns %.1f ps" [expr {min(0, [worst_slack -max])}]]
+    puts $out [format "tns %.1f ps" [total_negative_slack -max]]
+    close $out
+    report_design_area
+}

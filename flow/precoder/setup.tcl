@@ -1,0 +1,99 @@
+set design precoder
+set kit $::env(FLOW_HOME)/platforms/asap7
+set build [file normalize $::env(FLOW_BUILD)/precoder]
+set netlist $build/synth/precoder.v
+set sdc_dir constraints/precoder
+set modes {func bist shift}
+set flow_mode func
+
+# libraries
+set vts {L R SL}
+set corner SS
+set tech_lef $kit/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt $vts { set _ $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set driver_cell BUFx4_ASAP7_75t_L
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# partition views
+# the placed abstract of the partition once its flow has written one, else a stand-in of the planned size
+set partition_master precoder_partition
+set partition_views $::env(FLOW_BUILD)/partition/abstract
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    set partition_views $::env(PARTITION_VIEWS)
+} elseif {![file exists $partition_views/$partition_master.lef]} {
+    set partition_views $build/placeholder
+}
+set macro_lefs [list $partition_views/$partition_master.lef]
+set macro_libs {}
+foreach view_corner {SS FF TT} {
+    set block_libs($view_corner) [list $partition_views/${partition_master}_$view_corner.lib]
+}
+
+# floorplan
+set edge_margin 4.32
+set column_grid 0.432
+set channel_max 10.0
+set row_grid 2.16
+set spine_rows 150
+set spine_gap 1.08
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers_horizontal M4
+set pin_layers_vertical {M5 M7}
+set pin_min_distance 0.096
+
+# pins by edge: srs west and weights east, both at the spine, the rest on the north edge over the channel between columns 1 and 2
+set pins_west {srs_*}
+set pins_east {weight_*}
+set pins_north {clk rst_n apb_* tap_* test_mode scan_en scan_in* scan_out*}
+
+# power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 2.156 pitch 5.4 offset 1.2}
+set strap_m8 {width 1.6 spacing 1.525 pitch 6.25 offset 2.0}
+set cut_pitch_m6_m7 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
+set bump_map flow/precoder/bumps.csv
+
+# scan
+set scan_swaps {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set scan_clocks {clk apb_pclk}
+set scan_clk_chains 16
+set scan_apb_chain 16
+set partition_scan_chains 2
+set scan_strip 8.0
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_out_buffer BUFx4_ASAP7_75t_L
+# first flop of a two-stage synchronizer
+set scan_no_chain_end {*.stage1$*}
+set scan_balance 0.10
+set scan_outputs {scan_out*}
+
+# placement and repair
+# only the scan enable is left free in the flow: test mode passes the resets straight to apb_pready and
+# the TAP, so freeing it would add paths across the clocks that no mode has
+set test_controls {scan_en}
+set place_density 0.60
+set max_fanout 24
+
+# clock tree
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_max_skew 30
+set cts_sink_cluster_size 20
+set cts_sink_cluster_diameter 40
+
+# repair after the tree, and ECOs
+set setup_margin 0.0
+set hold_margin 0.0
+set hold_buffer BUFx2_ASAP7_75t_L

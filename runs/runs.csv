@@ -1,0 +1,18 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+p01,partition,floorplan (stopped),,,,,,
+p02,partition,detail_place,-0.100,-9.581,-0.011,0.0994,not routed,17113
+p03,partition,scan_stitch (equivalence inconclusive),,,,0.0997,not routed,16178
+p04a,partition,detail_place,-0.035,-0.337,-0.012,0.0985,not routed,12949
+p04b,partition,detail_place,-0.112,-4.041,-0.012,0.0990,not routed,13025
+p05,partition,detail_place,-0.081,-2.597,-0.013,0.0993,not routed,13002
+p06,partition,check_floorplan (turned SRAM),,,,,,
+p07,partition,detail_place,-0.044,-0.797,-0.013,0.0990,not routed,12956
+t01,precoder,detail_place (stand-in top RTL),,,,,not routed,
+t02,precoder,detail_place,-0.209,-28.443,-0.009,,not routed,
+t03,precoder,detail_place,-0.175,-19.264,-0.009,0.0998,not routed,9911
+t04a,precoder,detail_place,-0.242,-25.582,-0.009,0.0992,not routed,10241
+t04b,precoder,detail_place,-0.083,-2.247,-0.007,0.0984,not routed,10202
+t04c,precoder,detail_place,-0.120,-11.839,-0.007,0.0995,not routed,10130
+t04d,precoder,detail_place,-0.187,-20.508,0.005,0.0999,not routed,10162
+t05,precoder,detail_place,-0.177,-21.676,0.002,0.0997,not routed,10175
+p08,partition,detail_place,-0.068,-1.393,-0.012,0.0985,not routed,11347
