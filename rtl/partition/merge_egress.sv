@@ -114,8 +114,11 @@ module merge_egress (
   always_ff @(posedge clk) begin
     data_tag <= ram_addr;
     data_last <= port_last;
-    if (data_valid) begin
-      merge_data[64 * data_tag[1:0] +: 64] <= ram_rdata;
+    // constant slices: a variable-base part-select write is read wrongly by some tools
+    for (int w = 0; w < 4; w++) begin
+      if (data_valid && data_tag[1:0] == 2'(w)) begin
+        merge_data[64 * w +: 64] <= ram_rdata;
+      end
     end
     if (data_valid && data_tag[1:0] == 2'd3) begin
       merge_user <= data_tag[7:5];

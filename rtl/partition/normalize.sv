@@ -182,9 +182,14 @@ module normalize (
         result_user <= 3'd0;
       end else if (result_valid) begin
         result_user <= result_user + 3'd1;
-        norm_gain[17 * result_user +: 17] <= result_gain;
-        norm_exp[5 * result_user +: 5] <= result_exponent;
         norm_zero[result_user] <= result_zero;
+      end
+      // constant slices: a variable-base part-select write is read wrongly by some tools
+      for (int u = 0; u < 8; u++) begin
+        if (!start && result_valid && result_user == 3'(u)) begin
+          norm_gain[17 * u +: 17] <= result_gain;
+          norm_exp[5 * u +: 5] <= result_exponent;
+        end
       end
     end
   end
