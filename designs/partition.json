@@ -38,7 +38,8 @@
       "+test=resets",
       "+test=tap",
       "+test=bist_traffic",
-      "+test=bist_stuck +ram_stuck=u_partition_5.u_ram_scratch"
+      "+test=bist_stuck +ram_stuck=u_partition_5.u_ram_scratch",
+      "+test=bist_every +ram_stuck=u_ram_"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1553,6 +1553,16 @@ module precoder_tb;
     finish_run();
   endtask
 
+  // every SRAM with a stuck bit, so that each of the 32 fail flags must rise
+  task automatic test_bist_every();
+    watchdog_ns = 60000.0;
+    ready_mode = READY_HIGH;
+    bist_start();
+    bist_complete(32'hffff_ffff);
+    tap_load_ir(IR_BYPASS);
+    finish_run();
+  endtask
+
   initial begin
     int seed;
     load_cases();
@@ -1568,6 +1578,7 @@ module precoder_tb;
       "apb":         test_apb();
       "tap":         test_tap();
       "bist_traffic": test_bist_traffic();
+      "bist_every":  test_bist_every();
       "bist_stuck":  test_bist_stuck();
       default: begin
         fail($sformatf("unknown test %s", test_name));

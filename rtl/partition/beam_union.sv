@@ -91,7 +91,7 @@ module beam_union (
   logic [1:0] read_word;
   logic [3:0] read_idle;
   logic       read_last;
-  scan_tag_t  tag [5];
+  scan_tag_t  tag [6];
   logic       handing;
   logic [2:0] hand_beam;
   logic [2:0] hand_column;
@@ -170,11 +170,11 @@ module beam_union (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 1; k < 5; k++) begin
+      for (int k = 1; k < 6; k++) begin
         tag[k].valid <= 1'b0;
       end
     end else begin
-      for (int k = 1; k < 5; k++) begin
+      for (int k = 1; k < 6; k++) begin
         tag[k] <= tag[k - 1];
       end
     end
@@ -241,26 +241,17 @@ module beam_union (
     end
   end
 
-  // two strongest beams of each user
+  // two strongest beams of each user: the two largest of a word, then merged with the two held
   logic [KEY-1:0] best;
   logic [KEY-1:0] next;
+  logic [KEY-1:0] word_high;
+  logic [KEY-1:0] word_low;
+  logic           word_first;
   logic           user_end;
 
   always_ff @(posedge clk) begin
-    logic [KEY-1:0] held [2];
     logic [KEY-1:0] offer [3];
-    logic [KEY-1:0] high;
-    logic [KEY-1:0] low;
-    logic [KEY-1:0] first;
-    logic [KEY-1:0] second;
 
-    if (tag[4].column == 3'd0 && tag[4].word == 2'd0) begin
-      held[0] = '0;
-      held[1] = '0;
-    end else begin
-      held[0] = best;
-      held[1] = next;
-    end
     for (int j = 0; j < 3; j++) begin
       if (tag[4].word == 2'd0 && j == 2) begin
         offer[j] = '0;
@@ -269,23 +260,38 @@ module beam_union (
       end
     end
 
-    // two largest of the word, then merged with the two held
     if (offer[0] > offer[1]) begin
-      high = offer[0] > offer[2] ? offer[0] : offer[2];
-      low = offer[0] > offer[2] ? (offer[1] > offer[2] ? offer[1] : offer[2]) : offer[0];
+      word_high <= offer[0] > offer[2] ? offer[0] : offer[2];
+      word_low <= offer[0] > offer[2] ? (offer[1] > offer[2] ? offer[1] : offer[2]) : offer[0];
     end else begin
-      high = offer[1] > offer[2] ? offer[1] : offer[2];
-      low = offer[1] > offer[2] ? (offer[0] > offer[2] ? offer[0] : offer[2]) : offer[1];
+      word_high <= offer[1] > offer[2] ? offer[1] : offer[2];
+      word_low <= offer[1] > offer[2] ? (offer[0] > offer[2] ? offer[0] : offer[2]) : offer[1];
     end
-    if (held[0] > high) begin
-      first = held[0];
-      second = held[1] > high ? held[1] : high;
+    word_first <= tag[4].column == 3'd0 && tag[4].word == 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [KEY-1:0] held [2];
+    logic [KEY-1:0] first;
+    logic [KEY-1:0] second;
+
+    if (word_first) begin
+      held[0] = '0;
+      held[1] = '0;
     end else begin
-      first = high;
-      second = held[0] > low ? held[0] : low;
+      held[0] = best;
+      held[1] = next;
     end
 
-    if (tag[4].valid && sweep == SWEEP_USERS) begin
+    if (held[0] > word_high) begin
+      first = held[0];
+      second = held[1] > word_high ? held[1] : word_high;
+    end else begin
+      first = word_high;
+      second = held[0] > word_low ? held[0] : word_low;
+    end
+
+    if (tag[5].valid && sweep == SWEEP_USERS) begin
       best <= first;
       next <= second;
     end
@@ -295,7 +301,7 @@ module beam_union (
     if (!rst_n) begin
       user_end <= 1'b0;
     end else begin
-      user_end <= tag[4].valid && sweep == SWEEP_USERS && tag[4].column == 3'd7 && tag[4].word == 2'd2;
+      user_end <= tag[5].valid && sweep == SWEEP_USERS && tag[5].column == 3'd7 && tag[5].word == 2'd2;
     end
   end
 
@@ -407,7 +413,7 @@ module beam_union (
           end
         end
         UNION_STRONG: begin
-          if (user_end && !reading && !tag[4].valid) begin
+          if (user_end && !reading && !tag[4].valid && !tag[5].valid) begin
             union_state <= UNION_COUNT;
           end
         end

@@ -81,8 +81,8 @@ module ldl (
   // readiness of the factors in the shared stores, V in the working store
   logic [27:0]        lower_ready;
   logic [27:0]        product_ready;
-  logic [6:1]         port_busy;
-  logic [13:1]        port_held;
+  logic [7:1]         port_busy;
+  logic [15:1]        port_held;
 
   // column j runs entry j+1 ahead of the pivot entry j, so N[j+1][j] is ready
   // when the first scaling of the column starts
@@ -122,6 +122,7 @@ module ldl (
   logic               valid_2;
   logic               valid_3;
   logic               valid_4;
+  logic               valid_5;
   logic               first_1;
   logic               first_2;
   logic               first_3;
@@ -129,14 +130,17 @@ module ldl (
   logic               last_2;
   logic               last_3;
   logic               last_4;
+  logic               last_5;
   logic [2:0]         row_1;
   logic [2:0]         row_2;
   logic [2:0]         row_3;
   logic [2:0]         row_4;
+  logic [2:0]         row_5;
   logic [2:0]         column_1;
   logic [2:0]         column_2;
   logic [2:0]         column_3;
   logic [2:0]         column_4;
+  logic [2:0]         column_5;
 
   logic signed [31:0] entry_re;
   logic signed [31:0] entry_im;
@@ -185,7 +189,14 @@ module ldl (
   logic [4:0]         exponent_2;
   logic [16:0]        inverse_2;
   logic [31:0]        pivot_2;
-  logic               finish_3;
+  logic               scale_valid_3;
+  logic               pivot_item_3;
+  logic [4:0]         index_3;
+  logic [2:0]         scale_column_3;
+  logic [4:0]         exponent_3;
+  logic [16:0]        inverse_3;
+  logic [31:0]        pivot_3;
+  logic               finish_4;
 
   assign pivot_floor = (cfg_floor == 16'd0) ? 30'h4000 : {cfg_floor, 14'd0};
   assign floor_wide = {10'd0, pivot_floor};
@@ -211,18 +222,18 @@ module ldl (
   assign mac_lower = lower_index(mac_row, mac_term);
   assign mac_product = lower_index(mac_column, mac_term);
 
-  // an L issued to the scaling engine by now reaches the multiplier in time
+  // an L issued to the scaling engine before now reaches the multiplier in time
   assign lower_coming = lower_ready[mac_lower]
+                        || (scale_valid_3 && !pivot_item_3 && (index_3 == mac_lower))
                         || (scale_valid_2 && !pivot_item_2 && (index_2 == mac_lower))
-                        || (scale_valid_1 && !pivot_item_1 && (index_1 == mac_lower))
-                        || (scale_issue && !current_pivot_item && (current_index == mac_lower));
+                        || (scale_valid_1 && !pivot_item_1 && (index_1 == mac_lower));
   assign mac_ready = mac_dummy || (lower_coming && product_ready[mac_product]);
 
-  // slots: V read one cycle after the fetch, G read three, V write seven
+  // slots: V read one cycle after the fetch, G read three, V write eight
   assign mac_fetch = mac_busy && mac_ready
                      && !(!mac_dummy && (port_busy[1] || port_held[1]))
-                     && !(mac_first && (port_busy[3] || port_held[3] || scale_issue))
-                     && !(mac_last && !mac_pivot && port_held[7]);
+                     && !(mac_first && (port_busy[3] || port_held[3]))
+                     && !(mac_last && !mac_pivot && port_held[8]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -254,14 +265,15 @@ module ldl (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_busy <= 6'd0;
+      port_busy <= 7'd0;
     end else begin
       port_busy[1] <= port_busy[2];
-      port_busy[2] <= port_busy[3] || scale_issue || (mac_fetch && mac_first);
-      port_busy[3] <= port_busy[4];
+      port_busy[2] <= port_busy[3] || (mac_fetch && mac_first);
+      port_busy[3] <= port_busy[4] || scale_issue;
       port_busy[4] <= port_busy[5];
       port_busy[5] <= port_busy[6];
-      port_busy[6] <= mac_fetch && mac_last && !mac_pivot;
+      port_busy[6] <= port_busy[7];
+      port_busy[7] <= mac_fetch && mac_last && !mac_pivot;
     end
   end
 
@@ -269,9 +281,9 @@ module ldl (
   // so the pivot recurrence never waits for the port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_held <= 13'd0;
+      port_held <= 15'd0;
     end else begin
-      port_held <= {mac_fetch && mac_last && mac_pivot, port_held[13:2]};
+      port_held <= {mac_fetch && mac_last && mac_pivot, port_held[15:2]};
     end
   end
 
@@ -283,6 +295,7 @@ module ldl (
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
       valid_4 <= 1'b0;
+      valid_5 <= 1'b0;
     end else begin
       valid_a <= mac_fetch;
       valid_b <= valid_a;
@@ -290,6 +303,7 @@ module ldl (
       valid_2 <= valid_1;
       valid_3 <= valid_2;
       valid_4 <= valid_3;
+      valid_5 <= valid_4;
     end
   end
 
@@ -321,10 +335,13 @@ module ldl (
     last_4 <= last_3;
     row_4 <= row_3;
     column_4 <= column_3;
+    last_5 <= last_4;
+    row_5 <= row_4;
+    column_5 <= column_4;
   end
 
   // operands: V[j][k] from the read, L[i][k] from the store or the scaling engine
-  assign bypass_hit = scale_valid_2 && !pivot_item_2 && (index_2 == lower_b);
+  assign bypass_hit = scale_valid_3 && !pivot_item_3 && (index_3 == lower_b);
   assign lower_read_index = lower_b;
 
   always_comb begin
@@ -349,23 +366,24 @@ module ldl (
   // L[i][k] conj(V[j][k]) >> 16, from G'[i][j] = conj(G[j][i]) 2^n
   assign base_re = ram_rdata[63:32];
   assign base_im = ram_rdata[31:0];
+  // accumulator controls, a cycle ahead of their term
   assign accumulate = valid_3;
   assign accumulate_first = first_3;
 
   assign entry_re = result_re;
   assign entry_im = result_im;
-  assign entry_final = valid_4 && last_4;
-  assign entry_pivot = entry_final && (row_4 == column_4);
+  assign entry_final = valid_5 && last_5;
+  assign entry_pivot = entry_final && (row_5 == column_5);
 
   // N[i][j] waits here for its scaling, V[i][j] = N[i][j] goes to the RAM
   assign column_write = entry_final && !entry_pivot;
-  assign column_write_index = row_4;
+  assign column_write_index = row_5;
 
   always_ff @(posedge clk) begin
     if (start) begin
       product_ready <= 28'd0;
     end else if (entry_final && !entry_pivot) begin
-      product_ready[lower_index(row_4, column_4)] <= 1'b1;
+      product_ready[lower_index(row_5, column_5)] <= 1'b1;
     end
   end
 
@@ -427,7 +445,7 @@ module ldl (
   assign current_row = scale_busy ? scale_row : 4'(scale_next_column) + 4'd1;
   assign current_pivot_item = current_row[3];
   assign current_index = lower_index(current_row[2:0], current_column);
-  assign scale_issue = scale_active && !port_busy[3] && (current_pivot_item || product_ready[current_index]);
+  assign scale_issue = scale_active && !port_busy[4] && (current_pivot_item || product_ready[current_index]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -465,13 +483,15 @@ module ldl (
     if (!rst_n) begin
       scale_valid_1 <= 1'b0;
       scale_valid_2 <= 1'b0;
-      finish_3 <= 1'b0;
+      scale_valid_3 <= 1'b0;
+      finish_4 <= 1'b0;
       done <= 1'b0;
     end else begin
       scale_valid_1 <= scale_issue;
       scale_valid_2 <= scale_valid_1;
-      finish_3 <= scale_valid_2 && pivot_item_2 && (scale_column_2 == 3'd7);
-      done <= finish_3;
+      scale_valid_3 <= scale_valid_2;
+      finish_4 <= scale_valid_3 && pivot_item_3 && (scale_column_3 == 3'd7);
+      done <= finish_4;
     end
   end
 
@@ -502,16 +522,25 @@ module ldl (
     pivot_2 <= pivot_1;
   end
 
-  assign lower_write = scale_valid_2 && !pivot_item_2;
-  assign lower_write_index = index_2;
+  always_ff @(posedge clk) begin
+    pivot_item_3 <= pivot_item_2;
+    index_3 <= index_2;
+    scale_column_3 <= scale_column_2;
+    exponent_3 <= exponent_2;
+    inverse_3 <= inverse_2;
+    pivot_3 <= pivot_2;
+  end
+
+  assign lower_write = scale_valid_3 && !pivot_item_3;
+  assign lower_write_index = index_3;
   assign lower_write_re = factor_re;
   assign lower_write_im = factor_im;
 
   always_ff @(posedge clk) begin
     if (start) begin
       lower_ready <= 28'd0;
-    end else if (scale_valid_2 && !pivot_item_2) begin
-      lower_ready[index_2] <= 1'b1;
+    end else if (scale_valid_3 && !pivot_item_3) begin
+      lower_ready[index_3] <= 1'b1;
     end
   end
 
@@ -521,7 +550,7 @@ module ldl (
       ram_ce <= 1'b0;
       ram_we <= 1'b0;
     end else begin
-      ram_ce <= (mac_fetch && !mac_dummy) || (valid_b && first_b) || (entry_final && !entry_pivot) || scale_valid_2;
+      ram_ce <= (mac_fetch && !mac_dummy) || (valid_b && first_b) || (entry_final && !entry_pivot) || scale_valid_3;
       ram_we <= !(mac_fetch && !mac_dummy) && !(valid_b && first_b);
     end
   end
@@ -532,13 +561,13 @@ module ldl (
     end else if (valid_b && first_b) begin
       ram_addr <= GRAM_BASE + 8'(upper_index(column_b, row_b));
     end else if (entry_final && !entry_pivot) begin
-      ram_addr <= PRODUCT_BASE + 8'(lower_index(row_4, column_4));
+      ram_addr <= PRODUCT_BASE + 8'(lower_index(row_5, column_5));
       ram_wdata <= {entry_re, entry_im};
-    end else if (scale_valid_2 && pivot_item_2) begin
-      ram_addr <= PIVOT_BASE + 8'(scale_column_2);
-      ram_wdata <= {pivot_2, 10'd0, exponent_2, inverse_2};
+    end else if (scale_valid_3 && pivot_item_3) begin
+      ram_addr <= PIVOT_BASE + 8'(scale_column_3);
+      ram_wdata <= {pivot_3, 10'd0, exponent_3, inverse_3};
     end else begin
-      ram_addr <= LOWER_BASE + 8'(index_2);
+      ram_addr <= LOWER_BASE + 8'(index_3);
       ram_wdata <= {32'(factor_re), 32'(factor_im)};
     end
   end

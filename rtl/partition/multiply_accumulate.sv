@@ -57,10 +57,16 @@ module multiply_accumulate (
 
   logic signed [40:0] term_re;
   logic signed [40:0] term_im;
+  logic signed [39:0] shifted_re;
+  logic signed [39:0] shifted_im;
   logic signed [39:0] start_re;
   logic signed [39:0] start_im;
   logic signed [39:0] from_re;
   logic signed [39:0] from_im;
+  logic               accumulate_re;
+  logic               accumulate_im;
+  logic               first_re;
+  logic               first_im;
 
   complex_multiply u_multiply (
     .clk(clk),
@@ -74,24 +80,40 @@ module multiply_accumulate (
     .product_im(term_im)
   );
 
-  // start value, taken one cycle ahead of the first term; a direct value
-  // skips the shifter because it comes late from the scaling multiplier
+  // start value, taken two cycles ahead of the first term; a direct value
+  // comes one cycle later, from the scaling multiplier, and skips the shifter
+  always_ff @(posedge clk) begin
+    shifted_re <= scale_base(base_re, 1'b0, base_shift);
+    shifted_im <= scale_base(base_im, base_conj, base_shift);
+  end
+
   always_ff @(posedge clk) begin
     if (base_direct) begin
       start_re <= 40'(direct_re);
       start_im <= 40'(direct_im);
     end else begin
-      start_re <= scale_base(base_re, 1'b0, base_shift);
-      start_im <= scale_base(base_im, base_conj, base_shift);
+      start_re <= shifted_re;
+      start_im <= shifted_im;
     end
   end
 
-  assign from_re = first ? start_re : acc_re;
-  assign from_im = first ? start_im : acc_im;
+  // the controls come a cycle ahead and are held here, a copy for each component,
+  // so that the choice between the two units stays off the accumulator path
+  always_ff @(posedge clk) begin
+    accumulate_re <= accumulate;
+    accumulate_im <= accumulate;
+    first_re <= first;
+    first_im <= first;
+  end
+
+  assign from_re = first_re ? start_re : acc_re;
+  assign from_im = first_im ? start_im : acc_im;
 
   always_ff @(posedge clk) begin
-    if (accumulate) begin
+    if (accumulate_re) begin
       acc_re <= subtract_40(from_re, term_re);
+    end
+    if (accumulate_im) begin
       acc_im <= subtract_40(from_im, term_im);
     end
   end

@@ -32,26 +32,43 @@ module scale_multiply (
 
   logic signed [31:0] held_re;
   logic signed [31:0] held_im;
-  logic [16:0]        held_inverse;
+  logic [16:0]        held_inverse_re;
+  logic [16:0]        held_inverse_im;
   logic [4:0]         held_shift;
+  logic signed [41:0] low_re;
+  logic signed [41:0] low_im;
+  logic signed [40:0] high_re;
+  logic signed [40:0] high_im;
+  logic [4:0]         partial_shift;
   logic signed [49:0] scaled_re;
   logic signed [49:0] scaled_im;
   logic [4:0]         scaled_shift;
   logic signed [49:0] shifted_re;
   logic signed [49:0] shifted_im;
 
-  // free running, so a product leaves two cycles after its operands
+  // free running, so a product leaves three cycles after its operands;
+  // each component keeps its own copy of the reciprocal to halve the load on its bits
   always_ff @(posedge clk) begin
     held_re <= operand_re;
     held_im <= operand_im;
-    held_inverse <= inverse;
+    held_inverse_re <= inverse;
+    held_inverse_im <= inverse;
     held_shift <= shift;
   end
 
+  // the reciprocal in two halves, then their sum
   always_ff @(posedge clk) begin
-    scaled_re <= held_re * $signed({1'b0, held_inverse});
-    scaled_im <= held_im * $signed({1'b0, held_inverse});
-    scaled_shift <= held_shift;
+    low_re <= held_re * $signed({1'b0, held_inverse_re[8:0]});
+    low_im <= held_im * $signed({1'b0, held_inverse_im[8:0]});
+    high_re <= held_re * $signed({1'b0, held_inverse_re[16:9]});
+    high_im <= held_im * $signed({1'b0, held_inverse_im[16:9]});
+    partial_shift <= held_shift;
+  end
+
+  always_ff @(posedge clk) begin
+    scaled_re <= (50'(high_re) <<< 9) + 50'(low_re);
+    scaled_im <= (50'(high_im) <<< 9) + 50'(low_im);
+    scaled_shift <= partial_shift;
   end
 
   // x r >> (p - 13) in 32 bits, and x r >> (p + 1) in 24 bits as 14 more

@@ -90,7 +90,7 @@ module substitution #(
   logic               vector_parity [GROUP][8];
   logic               vector_final [GROUP][8];
 
-  logic [4:1]         port_busy;
+  logic [5:1]         port_busy;
   logic [4:0]         slot_count;
   logic [4:0]         count;
   logic [3:0]         shift;
@@ -125,6 +125,7 @@ module substitution #(
   logic               valid_2;
   logic               valid_3;
   logic               valid_4;
+  logic               valid_5;
   logic               first_1;
   logic               first_2;
   logic               first_3;
@@ -132,31 +133,38 @@ module substitution #(
   logic               last_2;
   logic               last_3;
   logic               last_4;
+  logic               last_5;
   logic               backward_1;
   logic               backward_2;
   logic               backward_3;
   logic               backward_4;
+  logic               backward_5;
   logic               parity_1;
   logic               parity_2;
   logic               parity_3;
   logic               parity_4;
+  logic               parity_5;
   logic [MEMBER_BITS-1:0]      member_1;
   logic [MEMBER_BITS-1:0]      member_2;
   logic [MEMBER_BITS-1:0]      member_3;
   logic [MEMBER_BITS-1:0]      member_4;
+  logic [MEMBER_BITS-1:0]      member_5;
   logic [2:0]         entry_1;
   logic [2:0]         entry_2;
   logic [2:0]         entry_3;
   logic [2:0]         entry_4;
+  logic [2:0]         entry_5;
   logic [3:0]         slot_1;
   logic [3:0]         slot_2;
   logic [3:0]         slot_3;
   logic [3:0]         slot_4;
+  logic [3:0]         slot_5;
   logic               end_1;
   logic               end_2;
   logic               end_3;
   logic               end_4;
   logic               end_5;
+  logic               end_6;
 
   logic [31:0]        peak;
   logic               peak_valid;
@@ -220,12 +228,12 @@ module substitution #(
   assign mac_slot = 4'(group_base) + 4'(member);
 
   // a result in its last cycle of the pipeline is forwarded
-  assign write_final = valid_4 && last_4;
-  assign write_backward = backward_4;
-  assign operand_bypass = write_final && (member_4 == member) && (entry_4 == term)
-                          && (write_backward == backward) && (parity_4 == parity);
-  assign pivot_bypass = write_final && (member_4 == member) && (entry_4 == entry)
-                        && !write_backward && (parity_4 == parity);
+  assign write_final = valid_5 && last_5;
+  assign write_backward = backward_5;
+  assign operand_bypass = write_final && (member_5 == member) && (entry_5 == term)
+                          && (write_backward == backward) && (parity_5 == parity);
+  assign pivot_bypass = write_final && (member_5 == member) && (entry_5 == entry)
+                        && !write_backward && (parity_5 == parity);
 
   assign operand_ready = mac_dummy
                          || (lower_ready[mac_lower] && (operand_bypass
@@ -298,15 +306,16 @@ module substitution #(
     end
   end
 
-  // port slots ahead: an H read one cycle after issue, a Y write five
+  // port slots ahead: an H read one cycle after issue, a Y write six
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_busy <= 4'd0;
+      port_busy <= 5'd0;
     end else begin
       port_busy[1] <= port_busy[2];
       port_busy[2] <= port_busy[3];
       port_busy[3] <= port_busy[4];
-      port_busy[4] <= mac_issue && mac_last && backward;
+      port_busy[4] <= port_busy[5];
+      port_busy[5] <= mac_issue && mac_last && backward;
     end
   end
 
@@ -317,23 +326,27 @@ module substitution #(
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
       valid_4 <= 1'b0;
+      valid_5 <= 1'b0;
       end_1 <= 1'b0;
       end_2 <= 1'b0;
       end_3 <= 1'b0;
       end_4 <= 1'b0;
       end_5 <= 1'b0;
+      end_6 <= 1'b0;
       done <= 1'b0;
     end else begin
       valid_1 <= mac_issue;
       valid_2 <= valid_1;
       valid_3 <= valid_2;
       valid_4 <= valid_3;
+      valid_5 <= valid_4;
       end_1 <= mac_issue && group_end && (remaining == 5'd0);
       end_2 <= end_1;
       end_3 <= end_2;
       end_4 <= end_3;
       end_5 <= end_4;
-      done <= end_5;
+      end_6 <= end_5;
+      done <= end_6;
     end
   end
 
@@ -365,6 +378,12 @@ module substitution #(
     member_4 <= member_3;
     entry_4 <= entry_3;
     slot_4 <= slot_3;
+    last_5 <= last_4;
+    backward_5 <= backward_4;
+    parity_5 <= parity_4;
+    member_5 <= member_4;
+    entry_5 <= entry_4;
+    slot_5 <= slot_4;
   end
 
   // operands: L[i][k] Z[k] forward, conj(L[k][i]) Y[k] backward
@@ -403,23 +422,24 @@ module substitution #(
   assign base_re = 32'($signed(ram_rdata[23:12]));
   assign base_im = 32'($signed(ram_rdata[11:0]));
   assign base_shift = shift;
-  assign base_direct = backward_2;
+  assign base_direct = backward_3;
 
+  // accumulator controls, a cycle ahead of their term
   assign accumulate = valid_3;
   assign accumulate_first = first_3;
 
   assign vector_write = write_final;
-  assign vector_write_index = STORE_BITS'({member_4, entry_4});
+  assign vector_write_index = STORE_BITS'({member_5, entry_5});
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUP; g++) begin
       for (int i = 0; i < 8; i++) begin
         if (start) begin
           vector_final[g][i] <= 1'b0;
-        end else if (write_final && (32'(member_4) == g) && (32'(entry_4) == i)) begin
+        end else if (write_final && (32'(member_5) == g) && (32'(entry_5) == i)) begin
           vector_final[g][i] <= 1'b1;
           vector_solved[g][i] <= write_backward;
-          vector_parity[g][i] <= parity_4;
+          vector_parity[g][i] <= parity_5;
         end
       end
     end
@@ -463,7 +483,7 @@ module substitution #(
     if (mac_issue && mac_first && !backward) begin
       ram_addr <= {1'b0, entry, mac_slot};
     end else if (write_final && write_backward) begin
-      ram_addr <= {1'b0, entry_4, slot_4};
+      ram_addr <= {1'b0, entry_5, slot_5};
     end else if (load_count < 6'd28) begin
       ram_addr <= LOWER_BASE + 8'(load_count);
     end else begin
