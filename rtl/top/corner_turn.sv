@@ -15,13 +15,16 @@ module corner_turn (
 );
 
   logic         fill_bank;
+  logic [7:0]   fill_rows [0:1];
   logic         read_bank;
+  logic         read_select;
   logic [1:0]   bank_full;
   logic [2:0]   bank_user [0:1];
   logic [7:0]   bank_rbg [0:1];
   logic [2:0]   read_count;
   logic [1:0]   read_gap;
   logic         read_now;
+  logic         read_load;
   logic [1:0]   bank_enable;
   logic [1:0]   bank_clk;
   logic [191:0] column [0:1];
@@ -32,13 +35,18 @@ module corner_turn (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_bank <= 1'b0;
+      fill_rows[0] <= 8'hff;
+      fill_rows[1] <= 8'h00;
       read_bank <= 1'b0;
+      read_select <= 1'b0;
       bank_full <= 2'b00;
       read_count <= 3'd0;
       read_gap <= 2'd0;
     end else begin
       if (in_valid && in_row == 3'd7) begin
         fill_bank <= !fill_bank;
+        fill_rows[0] <= {8{fill_bank}};
+        fill_rows[1] <= {8{!fill_bank}};
         bank_full[fill_bank] <= 1'b1;
       end
       if (read_now) begin
@@ -47,6 +55,7 @@ module corner_turn (
         if (read_count == 3'd7) begin
           bank_full[read_bank] <= 1'b0;
           read_bank <= !read_bank;
+          read_select <= !read_bank;
         end
       end else if (read_gap != 2'd0) begin
         read_gap <= read_gap - 2'd1;
@@ -63,7 +72,10 @@ module corner_turn (
 
   // banks, each clocked only while it fills or drains
   // Rows shift in from the top as they arrive and columns shift out from
-  // the bottom, so neither direction needs an address mux.
+  // the bottom, so neither direction needs an address mux. A bank drains
+  // within 24 cycles of filling and becomes the fill bank again no sooner
+  // than 32 cycles later, so the direction follows fill_bank alone. fill_rows
+  // holds a copy of it for each row, to keep the select off a 1,536-pin tree.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [191:0] bank_row [0:7];
 
@@ -77,14 +89,13 @@ module corner_turn (
     );
 
     always_ff @(posedge bank_clk[b]) begin
-      if (in_valid && fill_bank == b) begin
-        for (int r = 0; r < 7; r++) begin
-          bank_row[r] <= bank_row[r+1];
-        end
-        bank_row[7] <= in_data;
-      end else begin
-        for (int r = 0; r < 8; r++) begin
+      for (int r = 0; r < 8; r++) begin
+        if (!fill_rows[b][r]) begin
           bank_row[r] <= {24'd0, bank_row[r][191:24]};
+        end else if (r == 7) begin
+          bank_row[r] <= in_data;
+        end else begin
+          bank_row[r] <= bank_row[(r + 1) % 8];
         end
       end
     end
@@ -105,12 +116,16 @@ module corner_turn (
     end
   end
 
+  // read_select is a copy of read_bank, so that the column mux and its
+  // enable keep their 200 loads off the bank control
+  assign read_load = bank_full[read_select] && (read_gap == 2'd0);
+
   always_ff @(posedge clk) begin
-    if (read_now) begin
-      out_data <= column[read_bank];
-      out_user <= bank_user[read_bank];
+    if (read_load) begin
+      out_data <= column[read_select];
+      out_user <= bank_user[read_select];
       out_column <= read_count;
-      out_rbg <= bank_rbg[read_bank];
+      out_rbg <= bank_rbg[read_select];
     end
   end
 

@@ -95,14 +95,17 @@ module deal (
     end
   end
 
+  // The beat loads every cycle, since the first column stage takes it only
+  // with bus_valid, so in_valid drives no 200-pin enable.
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      bus_partition <= deal_pointer;
-      bus_data <= in_data;
-      bus_user <= in_user;
-      bus_rbg <= in_rbg;
-      bus_row <= in_column;
-    end
+    bus_partition <= deal_pointer;
+    bus_data <= in_data;
+    bus_user <= in_user;
+    bus_rbg <= in_rbg;
+    bus_row <= in_column;
+  end
+
+  always_ff @(posedge clk) begin
     if (first_beat) begin
       bus_loading <= cfg_queue[queue_read][39:16];
       bus_floor <= cfg_queue[queue_read][15:0];

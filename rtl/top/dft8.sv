@@ -11,54 +11,76 @@ module dft8 #(
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
-  // 2^16 / sqrt(2) = 46341 = 181 x 2^8 + 5
-  localparam logic signed [9:0] ROOT_HALF_UPPER = 10'sd181;
-  localparam logic signed [9:0] ROOT_HALF_LOWER = 10'sd5;
+  // 2^16 / sqrt(2) = 46341, one shifted row of the odd sum for each set bit
+  localparam int ROOT_HALF_SHIFTS [0:6] = '{15, 13, 12, 10, 8, 2, 0};
+
+  // The product rows are added in carry-save form in stage 4, which also
+  // resolves the carry out of the bits below SPLIT. Stage 5 adds the rest.
+  localparam int SPLIT = 15;
+  localparam int UPPER = 32 - SPLIT;
 
   logic [4:0]                 valid_pipe;
   logic [TAG_WIDTH-1:0]       tag_pipe [0:4];
 
-  logic signed [11:0]         in_re [0:7];
-  logic signed [11:0]         in_im [0:7];
+  logic signed [12:0]         in_re [0:7];
+  logic signed [12:0]         in_im [0:7];
+  logic signed [12:0]         s1_sum_re [0:3];
+  logic signed [12:0]         s1_sum_im [0:3];
+  logic signed [12:0]         s1_diff_re [0:3];
+  logic signed [12:0]         s1_diff_im [0:3];
+  logic signed [13:0]         s2_even_re [0:3];
+  logic signed [13:0]         s2_even_im [0:3];
+  logic signed [13:0]         s2_odd_re [0:3];
+  logic signed [13:0]         s2_odd_im [0:3];
 
-  logic signed [12:0]         s1_re [0:7];
-  logic signed [12:0]         s1_im [0:7];
-  logic signed [12:0]         s1_diff [0:7];
-  logic signed [12:0]         s1_sum [0:7];
-
-  logic signed [17:0]         even_re_lo [0:7];
-  logic signed [17:0]         even_im_lo [0:7];
-  logic signed [17:0]         odd_re_lo [0:7];
-  logic signed [17:0]         odd_im_lo [0:7];
-  logic signed [17:0]         even_re_hi [0:7];
-  logic signed [17:0]         even_im_hi [0:7];
-  logic signed [17:0]         odd_re_hi [0:7];
-  logic signed [17:0]         odd_im_hi [0:7];
-  logic signed [17:0]         s2_even_re_lo [0:7];
-  logic signed [17:0]         s2_even_im_lo [0:7];
-  logic signed [17:0]         s2_odd_re_lo [0:7];
-  logic signed [17:0]         s2_odd_im_lo [0:7];
-  logic signed [17:0]         s2_even_re_hi [0:7];
-  logic signed [17:0]         s2_even_im_hi [0:7];
-  logic signed [17:0]         s2_odd_re_hi [0:7];
-  logic signed [17:0]         s2_odd_im_hi [0:7];
-
+  logic signed [15:0]         even_re [0:7];
+  logic signed [15:0]         even_im [0:7];
+  logic signed [15:0]         odd_re [0:7];
+  logic signed [15:0]         odd_im [0:7];
   logic signed [15:0]         s3_even_re [0:7];
   logic signed [15:0]         s3_even_im [0:7];
   logic signed [15:0]         s3_odd_re [0:7];
   logic signed [15:0]         s3_odd_im [0:7];
 
-  logic signed [26:0]         s4_upper_re [0:7];
-  logic signed [26:0]         s4_upper_im [0:7];
-  logic signed [19:0]         s4_lower_re [0:7];
-  logic signed [19:0]         s4_lower_im [0:7];
+  logic [31:0]                sum_re [0:7];
+  logic [31:0]                sum_im [0:7];
+  logic [31:0]                carry_re [0:7];
+  logic [31:0]                carry_im [0:7];
+  logic [SPLIT:0]             low_re [0:7];
+  logic [SPLIT:0]             low_im [0:7];
+  logic [UPPER-1:0]           s4_sum_re [0:7];
+  logic [UPPER-1:0]           s4_sum_im [0:7];
+  logic [UPPER-1:0]           s4_carry_re [0:7];
+  logic [UPPER-1:0]           s4_carry_im [0:7];
+  logic                       s4_low_carry_re [0:7];
+  logic                       s4_low_carry_im [0:7];
+  logic [11:0]                s4_beam_re [0:7];
+  logic [11:0]                s4_beam_im [0:7];
 
-  logic signed [39:0]         total_re [0:7];
-  logic signed [39:0]         total_im [0:7];
-  logic signed [20:0]         scaled_re [0:7];
-  logic signed [20:0]         scaled_im [0:7];
-  logic signed [11:0]         result_re [0:7];
-  logic signed [11:0]         result_im [0:7];
+  logic [UPPER-1:0]           upper_re [0:7];
+  logic [UPPER-1:0]           upper_im [0:7];
+  logic [11:0]                beam_re [0:7];
+  logic [11:0]                beam_im [0:7];
+
+  // one 3:2 compression, carry row above sum row
+  // The rows wrap at 2^32, which is exact since every total stays within
+  // +-2^31.
+  function automatic logic [63:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    logic [31:0] carry;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, a ^ b ^ c};
+  endfunction
+
+  // bits 31:19 of a total, limited to 12 bits
+  function automatic logic [11:0] saturate(input logic [12:0] value);
+    if (value[12] == value[11]) begin
+      return value[11:0];
+    end else if (value[12]) begin
+      return 12'h800;
+    end else begin
+      return 12'h7ff;
+    end
+  endfunction
 
   // valid and tags
   always_ff @(posedge clk) begin
@@ -79,152 +101,198 @@ module dft8 #(
   assign out_valid = valid_pipe[4];
   assign out_tag = tag_pipe[4];
 
-  // stage 1: operands and the 45 degree pre-sums
+  // stage 1: columns c and c+4 turn alike for even k and half a turn apart
+  // for odd k
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      in_re[c] = in_data[24*c+12 +: 12];
-      in_im[c] = in_data[24*c +: 12];
+      in_re[c] = 13'(signed'(in_data[24*c+12 +: 12]));
+      in_im[c] = 13'(signed'(in_data[24*c +: 12]));
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 8; c++) begin
-      s1_re[c] <= 13'(in_re[c]);
-      s1_im[c] <= 13'(in_im[c]);
-      s1_diff[c] <= 13'(in_re[c]) - 13'(in_im[c]);
-      s1_sum[c] <= 13'(in_re[c]) + 13'(in_im[c]);
+    for (int c = 0; c < 4; c++) begin
+      s1_sum_re[c] <= in_re[c] + in_re[c+4];
+      s1_sum_im[c] <= in_im[c] + in_im[c+4];
+      s1_diff_re[c] <= in_re[c] - in_re[c+4];
+      s1_diff_im[c] <= in_im[c] - in_im[c+4];
     end
   end
 
-  // stage 2: half sums over columns 0-3 and 4-7
-  // Even multiples of 45 degrees need no multiply and land in the even sums.
-  // Odd multiples are summed as (a-b, a+b) and scaled once in stage 4.
+  // stage 2: sums c and c+2 turn alike for k = 0, 4 and half a turn apart
+  // for k = 2, 6
+  // s2_even_* holds, for c = 0, 1, both of them (slot c for k = 0, 4 and
+  // slot c+2 for k = 2, 6). s2_odd_* holds the differences of c = 0, 2 as
+  // they are and, for c = 1, 3, their (re - im, re + im) pre-sum of the odd
+  // turns.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      s2_even_re[c] <= 14'(s1_sum_re[c]) + 14'(s1_sum_re[c+2]);
+      s2_even_im[c] <= 14'(s1_sum_im[c]) + 14'(s1_sum_im[c+2]);
+      s2_even_re[c+2] <= 14'(s1_sum_re[c]) - 14'(s1_sum_re[c+2]);
+      s2_even_im[c+2] <= 14'(s1_sum_im[c]) - 14'(s1_sum_im[c+2]);
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (c % 2 == 0) begin
+        s2_odd_re[c] <= 14'(s1_diff_re[c]);
+        s2_odd_im[c] <= 14'(s1_diff_im[c]);
+      end else begin
+        s2_odd_re[c] <= 14'(s1_diff_re[c]) - 14'(s1_diff_im[c]);
+        s2_odd_im[c] <= 14'(s1_diff_re[c]) + 14'(s1_diff_im[c]);
+      end
+    end
+  end
+
+  // stage 3: the rotated butterfly outputs, two for each sum
+  // Even multiples of 45 degrees land in the even sums, odd ones in the odd
+  // sums, which are scaled once in stage 4. The rounding constant 2^18
+  // enters the even sums as 4 x 2^16. All four sums stay within +-16388.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      even_re_lo[k] = '0;
-      even_im_lo[k] = '0;
-      odd_re_lo[k] = '0;
-      odd_im_lo[k] = '0;
-      even_re_hi[k] = '0;
-      even_im_hi[k] = '0;
-      odd_re_hi[k] = '0;
-      odd_im_hi[k] = '0;
-      for (int c = 0; c < 8; c++) begin
+      even_re[k] = 16'sd4;
+      even_im[k] = 16'sd4;
+      odd_re[k] = '0;
+      odd_im[k] = '0;
+      for (int c = 0; c < 4; c++) begin
         automatic int turn = (8 - ((c * k) % 8)) % 8;
-        automatic logic signed [17:0] p;
-        automatic logic signed [17:0] q;
-        automatic logic signed [17:0] rot_re;
-        automatic logic signed [17:0] rot_im;
-        if (turn % 2 == 0) begin
-          p = 18'(s1_re[c]);
-          q = 18'(s1_im[c]);
+        automatic logic signed [15:0] half_re;
+        automatic logic signed [15:0] half_im;
+        if (k % 2 == 0) begin
+          half_re = 16'(s2_even_re[(k % 4 == 0) ? c : c + 2]);
+          half_im = 16'(s2_even_im[(k % 4 == 0) ? c : c + 2]);
         end else begin
-          p = 18'(s1_diff[c]);
-          q = 18'(s1_sum[c]);
+          half_re = 16'(s2_odd_re[c]);
+          half_im = 16'(s2_odd_im[c]);
         end
-        case (turn / 2)
-          0: begin
-            rot_re = p;
-            rot_im = q;
-          end
-          1: begin
-            rot_re = -q;
-            rot_im = p;
-          end
-          2: begin
-            rot_re = -p;
-            rot_im = -q;
-          end
-          default: begin
-            rot_re = q;
-            rot_im = -p;
-          end
-        endcase
-        if (turn % 2 == 0) begin
-          if (c < 4) begin
-            even_re_lo[k] = even_re_lo[k] + rot_re;
-            even_im_lo[k] = even_im_lo[k] + rot_im;
-          end else begin
-            even_re_hi[k] = even_re_hi[k] + rot_re;
-            even_im_hi[k] = even_im_hi[k] + rot_im;
-          end
-        end else begin
-          if (c < 4) begin
-            odd_re_lo[k] = odd_re_lo[k] + rot_re;
-            odd_im_lo[k] = odd_im_lo[k] + rot_im;
-          end else begin
-            odd_re_hi[k] = odd_re_hi[k] + rot_re;
-            odd_im_hi[k] = odd_im_hi[k] + rot_im;
-          end
+        if (k % 2 == 1 || c < 2) begin
+          case (turn)
+            0: begin
+              even_re[k] = even_re[k] + half_re;
+              even_im[k] = even_im[k] + half_im;
+            end
+            2: begin
+              even_re[k] = even_re[k] - half_im;
+              even_im[k] = even_im[k] + half_re;
+            end
+            4: begin
+              even_re[k] = even_re[k] - half_re;
+              even_im[k] = even_im[k] - half_im;
+            end
+            6: begin
+              even_re[k] = even_re[k] + half_im;
+              even_im[k] = even_im[k] - half_re;
+            end
+            // odd turns, from the (re - im, re + im) pre-sum
+            1: begin
+              odd_re[k] = odd_re[k] + half_re;
+              odd_im[k] = odd_im[k] + half_im;
+            end
+            3: begin
+              odd_re[k] = odd_re[k] - half_im;
+              odd_im[k] = odd_im[k] + half_re;
+            end
+            5: begin
+              odd_re[k] = odd_re[k] - half_re;
+              odd_im[k] = odd_im[k] - half_im;
+            end
+            default: begin
+              odd_re[k] = odd_re[k] + half_im;
+              odd_im[k] = odd_im[k] - half_re;
+            end
+          endcase
         end
       end
     end
   end
 
+  // even k has no odd columns
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      s2_even_re_lo[k] <= even_re_lo[k];
-      s2_even_im_lo[k] <= even_im_lo[k];
-      s2_odd_re_lo[k] <= odd_re_lo[k];
-      s2_odd_im_lo[k] <= odd_im_lo[k];
-      s2_even_re_hi[k] <= even_re_hi[k];
-      s2_even_im_hi[k] <= even_im_hi[k];
-      s2_odd_re_hi[k] <= odd_re_hi[k];
-      s2_odd_im_hi[k] <= odd_im_hi[k];
+      s3_even_re[k] <= even_re[k];
+      s3_even_im[k] <= even_im[k];
+      if (k % 2 == 1) begin
+        s3_odd_re[k] <= odd_re[k];
+        s3_odd_im[k] <= odd_im[k];
+      end
     end
   end
 
-  // stage 3: full sums
-  // The rounding constant 2^18 enters the even sums as 4 x 2^16. Both sums
-  // stay within +-16388, so 16 bits hold them and keep the multiply narrow.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      s3_even_re[k] <= 16'(s2_even_re_lo[k] + s2_even_re_hi[k] + 18'sd4);
-      s3_even_im[k] <= 16'(s2_even_im_lo[k] + s2_even_im_hi[k] + 18'sd4);
-      s3_odd_re[k] <= 16'(s2_odd_re_lo[k] + s2_odd_re_hi[k]);
-      s3_odd_im[k] <= 16'(s2_odd_im_lo[k] + s2_odd_im_hi[k]);
-    end
-  end
-
-  // stage 4: odd sums times 2^16 / sqrt(2), in two parts
-  // The upper part carries the even sum, 2^8 below its final weight.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      s4_upper_re[k] <= (27'(s3_even_re[k]) <<< 8) + 27'(s3_odd_re[k]) * 27'(ROOT_HALF_UPPER);
-      s4_upper_im[k] <= (27'(s3_even_im[k]) <<< 8) + 27'(s3_odd_im[k]) * 27'(ROOT_HALF_UPPER);
-      s4_lower_re[k] <= 20'(s3_odd_re[k]) * 20'(ROOT_HALF_LOWER);
-      s4_lower_im[k] <= 20'(s3_odd_im[k]) * 20'(ROOT_HALF_LOWER);
-    end
-  end
-
-  // stage 5: round, divide by 8 and saturate
+  // stage 4: even sum x 2^16 plus odd sum x 46341, in carry-save form
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      total_re[k] = (40'(s4_upper_re[k]) <<< 8) + 40'(s4_lower_re[k]);
-      total_im[k] = (40'(s4_upper_im[k]) <<< 8) + 40'(s4_lower_im[k]);
-      scaled_re[k] = 21'(total_re[k] >>> 19);
-      scaled_im[k] = 21'(total_im[k] >>> 19);
-      if (scaled_re[k] > 21'sd2047) begin
-        result_re[k] = 12'sd2047;
-      end else if (scaled_re[k] < -21'sd2048) begin
-        result_re[k] = -12'sd2048;
-      end else begin
-        result_re[k] = 12'(scaled_re[k]);
+      automatic logic [31:0] row_re [0:7];
+      automatic logic [31:0] row_im [0:7];
+      automatic logic [63:0] level_re [0:5];
+      automatic logic [63:0] level_im [0:5];
+
+      row_re[0] = 32'(s3_even_re[k]) <<< 16;
+      row_im[0] = 32'(s3_even_im[k]) <<< 16;
+      for (int j = 0; j < 7; j++) begin
+        row_re[j+1] = 32'(s3_odd_re[k]) <<< ROOT_HALF_SHIFTS[j];
+        row_im[j+1] = 32'(s3_odd_im[k]) <<< ROOT_HALF_SHIFTS[j];
       end
-      if (scaled_im[k] > 21'sd2047) begin
-        result_im[k] = 12'sd2047;
-      end else if (scaled_im[k] < -21'sd2048) begin
-        result_im[k] = -12'sd2048;
+
+      // eight rows to two in four levels
+      level_re[0] = compress(row_re[0], row_re[1], row_re[2]);
+      level_re[1] = compress(row_re[3], row_re[4], row_re[5]);
+      level_re[2] = compress(level_re[0][31:0], level_re[0][63:32], level_re[1][31:0]);
+      level_re[3] = compress(level_re[1][63:32], row_re[6], row_re[7]);
+      level_re[4] = compress(level_re[2][31:0], level_re[2][63:32], level_re[3][31:0]);
+      level_re[5] = compress(level_re[4][31:0], level_re[4][63:32], level_re[3][63:32]);
+      level_im[0] = compress(row_im[0], row_im[1], row_im[2]);
+      level_im[1] = compress(row_im[3], row_im[4], row_im[5]);
+      level_im[2] = compress(level_im[0][31:0], level_im[0][63:32], level_im[1][31:0]);
+      level_im[3] = compress(level_im[1][63:32], row_im[6], row_im[7]);
+      level_im[4] = compress(level_im[2][31:0], level_im[2][63:32], level_im[3][31:0]);
+      level_im[5] = compress(level_im[4][31:0], level_im[4][63:32], level_im[3][63:32]);
+
+      sum_re[k] = level_re[5][31:0];
+      carry_re[k] = level_re[5][63:32];
+      sum_im[k] = level_im[5][31:0];
+      carry_im[k] = level_im[5][63:32];
+      low_re[k] = (SPLIT + 1)'(sum_re[k][SPLIT-1:0]) + (SPLIT + 1)'(carry_re[k][SPLIT-1:0]);
+      low_im[k] = (SPLIT + 1)'(sum_im[k][SPLIT-1:0]) + (SPLIT + 1)'(carry_im[k][SPLIT-1:0]);
+    end
+  end
+
+  // even k needs no product and is final here
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (k % 2 == 1) begin
+        s4_sum_re[k] <= sum_re[k][31:SPLIT];
+        s4_sum_im[k] <= sum_im[k][31:SPLIT];
+        s4_carry_re[k] <= carry_re[k][31:SPLIT];
+        s4_carry_im[k] <= carry_im[k][31:SPLIT];
+        s4_low_carry_re[k] <= low_re[k][SPLIT];
+        s4_low_carry_im[k] <= low_im[k][SPLIT];
       end else begin
-        result_im[k] = 12'(scaled_im[k]);
+        s4_beam_re[k] <= saturate(s3_even_re[k][15:3]);
+        s4_beam_im[k] <= saturate(s3_even_im[k][15:3]);
+      end
+    end
+  end
+
+  // stage 5: upper bits of the total, divide by 2^19 and saturate
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      upper_re[k] = '0;
+      upper_im[k] = '0;
+      if (k % 2 == 1) begin
+        upper_re[k] = s4_sum_re[k] + s4_carry_re[k] + UPPER'(s4_low_carry_re[k]);
+        upper_im[k] = s4_sum_im[k] + s4_carry_im[k] + UPPER'(s4_low_carry_im[k]);
+        beam_re[k] = saturate(upper_re[k][UPPER-1:19-SPLIT]);
+        beam_im[k] = saturate(upper_im[k][UPPER-1:19-SPLIT]);
+      end else begin
+        beam_re[k] = s4_beam_re[k];
+        beam_im[k] = s4_beam_im[k];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      out_data[24*k+12 +: 12] <= result_re[k];
-      out_data[24*k +: 12] <= result_im[k];
+      out_data[24*k+12 +: 12] <= beam_re[k];
+      out_data[24*k +: 12] <= beam_im[k];
     end
   end
 

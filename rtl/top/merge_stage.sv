@@ -57,6 +57,9 @@ module merge_stage #(
   localparam int SOUTH = 2 * COLUMN;
   localparam int NORTH = 2 * COLUMN + 1;
 
+  logic         hold;
+  logic [269:0] next_beat;
+
   // credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -75,7 +78,9 @@ module merge_stage #(
 
   // beat chain
   // Only the partition at the head of the merge holds credits, so at most
-  // one source is valid in any cycle.
+  // one source is valid in any cycle. The sources are therefore ORed under
+  // their valids rather than ranked, which keeps each valid to one level of
+  // gates behind its buffer tree.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -84,23 +89,14 @@ module merge_stage #(
     end
   end
 
+  assign hold = !(in_valid || merge_valid[0] || merge_valid[1]);
+  assign next_beat = ({270{merge_valid[0]}} & {merge_data[255:0], merge_user[2:0], merge_rbg[7:0], merge_row[2:0]})
+                   | ({270{merge_valid[1]}} & {merge_data[511:256], merge_user[5:3], merge_rbg[15:8], merge_row[5:3]})
+                   | ({270{in_valid}} & {in_data, in_user, in_rbg, in_row})
+                   | ({270{hold}} & {out_data, out_user, out_rbg, out_row});
+
   always_ff @(posedge clk) begin
-    if (merge_valid[0]) begin
-      out_data <= merge_data[255:0];
-      out_user <= merge_user[2:0];
-      out_rbg <= merge_rbg[7:0];
-      out_row <= merge_row[2:0];
-    end else if (merge_valid[1]) begin
-      out_data <= merge_data[511:256];
-      out_user <= merge_user[5:3];
-      out_rbg <= merge_rbg[15:8];
-      out_row <= merge_row[5:3];
-    end else if (in_valid) begin
-      out_data <= in_data;
-      out_user <= in_user;
-      out_rbg <= in_rbg;
-      out_row <= in_row;
-    end
+    {out_data, out_user, out_rbg, out_row} <= next_beat;
   end
 
   // partition status

@@ -41,6 +41,8 @@ module srs_ingress (
   logic [2:0]   port_row;
   logic [39:0]  port_cfg;
   logic         beat_in;
+  logic         hold_taken;
+  logic         hold_load;
 
   // skid register
   logic         hold_valid;
@@ -55,6 +57,7 @@ module srs_ingress (
   logic [5:0]   expect_index;
   logic [7:0]   open_rbg;
   logic         pad_active;
+  logic         pad_zero;
   logic [10:0]  idle_count;
   logic [1:0]   out_gap;
 
@@ -87,12 +90,17 @@ module srs_ingress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_taken <= 1'b0;
+      hold_taken <= 1'b0;
     end else begin
       port_taken <= ready_q;
+      hold_taken <= ready_q;
     end
   end
 
+  // hold_taken is a copy of port_taken for the 245 enables of the skid
+  // register, which keeps their buffer tree off the order decisions
   assign beat_in = port_valid && port_taken;
+  assign hold_load = port_valid && hold_taken;
 
   // decisions on the held beat
   assign step = out_gap == 2'd0;
@@ -124,7 +132,7 @@ module srs_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_in) begin
+    if (hold_load) begin
       hold_data <= port_data;
       hold_user <= port_user;
       hold_rbg <= port_rbg;
@@ -139,11 +147,13 @@ module srs_ingress (
       expect_index <= 6'd0;
       open_rbg <= 8'd0;
       pad_active <= 1'b0;
+      pad_zero <= 1'b0;
       idle_count <= 11'd0;
       out_gap <= 2'd0;
     end else begin
       rbg_open <= open_next;
       pad_active <= pad_next;
+      pad_zero <= pad_next;
       if (start_rbg) begin
         expect_index <= 6'd1;
         open_rbg <= hold_rbg;
@@ -178,13 +188,17 @@ module srs_ingress (
     end
   end
 
+  // The beat loads every cycle without an enable, since the row DFT reads it
+  // only with out_valid. The padding mux has its own copy of pad_active, so
+  // that the 192 data bits keep their load off the order decisions.
   always_ff @(posedge clk) begin
-    if (emit) begin
-      out_data <= pad_active ? 192'd0 : hold_data;
-      out_user <= pad_active ? expect_index[5:3] : hold_user;
-      out_row <= pad_active ? expect_index[2:0] : hold_row;
-      out_rbg <= start_rbg ? hold_rbg : open_rbg;
-    end
+    out_data <= pad_zero ? 192'd0 : hold_data;
+    out_user <= pad_active ? expect_index[5:3] : hold_user;
+    out_row <= pad_active ? expect_index[2:0] : hold_row;
+    out_rbg <= start_rbg ? hold_rbg : open_rbg;
+  end
+
+  always_ff @(posedge clk) begin
     if (start_rbg) begin
       open_loading <= hold_cfg[39:16];
       open_floor <= hold_cfg[15:0];

@@ -27,7 +27,7 @@ module status_counters (
   logic [15:0] cycles_four [0:3];
   logic [15:0] cycles_two [0:1];
   logic [15:0] cycles_one;
-  logic [15:0] masked [0:7];
+  logic [15:0] pair_max [0:3];
   logic [16:0] order_sum;
   logic [16:0] padded_sum;
   logic [16:0] clamp_sum;
@@ -40,9 +40,20 @@ module status_counters (
     end
   endfunction
 
+  // larger of each pair of reported cycle counts, 0 where neither reports
+  // The counts are compared unmasked, so that rbg_done only steers the
+  // final mux.
   always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      masked[p] = rbg_done[p] ? rbg_cycles[16*p +: 16] : 16'd0;
+    for (int i = 0; i < 4; i++) begin
+      automatic logic [15:0] first = rbg_cycles[32*i +: 16];
+      automatic logic [15:0] second = rbg_cycles[32*i+16 +: 16];
+      if (rbg_done[2*i] && (!rbg_done[2*i+1] || first > second)) begin
+        pair_max[i] = first;
+      end else if (rbg_done[2*i+1]) begin
+        pair_max[i] = second;
+      end else begin
+        pair_max[i] = 16'd0;
+      end
     end
   end
 
@@ -67,7 +78,7 @@ module status_counters (
       zero_count <= ones(zero_norm);
       done_count <= ones(rbg_done);
       for (int i = 0; i < 4; i++) begin
-        cycles_four[i] <= masked[2*i] > masked[2*i+1] ? masked[2*i] : masked[2*i+1];
+        cycles_four[i] <= pair_max[i];
       end
       cycles_two[0] <= cycles_four[0] > cycles_four[1] ? cycles_four[0] : cycles_four[1];
       cycles_two[1] <= cycles_four[2] > cycles_four[3] ? cycles_four[2] : cycles_four[3];
