@@ -474,7 +474,9 @@ against the 90,000 cycles (112.5 us) of the specification. The round before
 it has left over 2,000 cycles earlier, so the merge does not delay the last
 RBG.
 
-Mapping takes ``ceil(8,192 / LANES)`` cycles and sets the lane count.
+Mapping takes ``ceil(8,192 / LANES)`` cycles and sets the lane count. The
+eighth RBG of a round waits ``7d`` behind the merge, given here with
+``d = 8``, and the carrier is ``296 + 18 x processing + 266``.
 
 .. list-table::
    :header-rows: 1
@@ -489,38 +491,92 @@ Mapping takes ``ceil(8,192 / LANES)`` cycles and sets the lane count.
      - 4,096
      - 6,416
      - 6,672
-     - 7,176
-     - 115,986
+     - 6,728
+     - 116,050
    * - 3
      - 2,731
      - 5,051
      - 5,307
-     - 5,811
-     - 91,416
+     - 5,363
+     - 91,480
    * - 4
      - 2,048
      - 4,368
      - 4,624
-     - 5,128
-     - 79,122
+     - 4,680
+     - 79,186
    * - 5
      - 1,639
      - 3,959
      - 4,215
-     - 4,719
-     - 71,760
+     - 4,271
+     - 71,824
    * - 6
      - 1,366
      - 3,686
      - 3,942
-     - 4,446
-     - 66,846
+     - 3,998
+     - 66,910
 
-The eighth RBG is given with ``d = 8``. Two lanes miss both goals: 4,096
-cycles of mapping alone leave 904 for everything else in an RBG of 5,000,
-against the 2,576 that copy to normalization and egress need, and partition
-0's 18 RBGs then take 115,488 cycles. Three lanes miss both as well, by
-about 300 and 1,400 cycles. Four is the fewest that meets the carrier.
+Two lanes miss both goals: 4,096 cycles of mapping alone leave 904 for
+everything else in an RBG of 5,000, against the 2,576 that copy to
+normalization and egress need. Three lanes miss both as well, by about 360
+and 1,500 cycles. Four is the fewest that meets both.
+
+The lane count was to be set nearest 26,000 instances per partition. The
+first syntheses of the full partition, with ``LANES`` changed in scratch
+copies, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - 3
+     - 4
+     - 5
+     - 6
+   * - cells after synthesis
+     - 47,961
+     - 49,534
+     - 50,231
+     - 51,142
+
+Each lane costs about 800 cells, so no lane count comes near 26,000: the
+solver, the union and the normalization alone take some 33,000. Three
+lanes would be nearest, but they miss the RBG goal, so the default is 4.
+
+Measured at the RTL by the sustained run at ``B = 16`` with four lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+   * - union after the load (beside processing)
+     - 266, or 976 with six padding beams
+   * - copy
+     - 199
+   * - Gram
+     - 617
+   * - LDL
+     - 222
+   * - substitution
+     - 1,047
+   * - normalization
+     - 138
+   * - mapping
+     - 2,069
+   * - egress
+     - 256 and about 3
+   * - longest RBG (``FIGURE rbg_cycles``)
+     - 4,641
+   * - carrier (``FIGURE carrier_cycles``)
+     - 78,569
+
+LDL and substitution never run at the same time, so they share one datapath
+inside ``solver``: one complex multiply-accumulate, one multiplier by the
+reciprocal, one ``L`` array and one vector store, each store entry behind
+its own clock gate.
 
 Number ranges
 -------------
