@@ -4,10 +4,10 @@ BUILD := build
 TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
 include tools/tools.mk
--include flow/precoder/precoder.mk
+include flow/precoder/precoder.mk
 
-.PHONY: all ci partition partition-synth partition-ci partition-timing partition-abstract partition-equiv partition-early check-floorplan
-all: partition
+.PHONY: all ci ci-checks partition precoder partition-equiv check-floorplan signoff-lock
+all: partition precoder
 
 # partition design
 partition_TOP := precoder_partition
@@ -17,6 +17,7 @@ partition_SDC := constraints/partition/func.sdc
 partition_MODES := func bist shift
 partition_RESETS := rst_n
 partition_SCAN_OUTPUTS := scan_out
+partition_GOALS := partition-abstract
 
 # synthesis, for any level
 # the RTL is copied beside the netlist, so that the equivalence check reads the text that was built
@@ -24,6 +25,7 @@ synth_netlist = $(BUILD)/$(1)/synth/$($(1)_TOP).v
 synth_rtl = $(addprefix $(BUILD)/$(1)/synth/rtl/,$(notdir $($(1)_RTL)))
 
 define synth_rules
+.PHONY: $(1)-synth
 $(1)-synth: $(call synth_netlist,$(1))
 $(call synth_netlist,$(1)): $$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LIBS) $(SYNTH_SCRIPT) tools/tools.mk
 	rm -rf $$(@D)/rtl
@@ -36,7 +38,8 @@ $(call synth_netlist,$(1)): $$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LIBS) $(SYNT
 		$(TIME) -o $$(@D)/time.txt $$(SYNTH_RUN) > $$(@D)/synth.log 2>&1
 endef
 
-# layout stages, each a script of flow/common that reads flow/LEVEL/ and the stage before
+# layout stages
+# a stage runs the level's own script where there is one, else the common one
 STAGES := 1_floorplan 2_scan_swap 3_global_place 4_scan_stitch 5_detail_place
 script_1_floorplan := floorplan
 script_2_scan_swap := scan_swap
@@ -48,25 +51,30 @@ input_2_scan_swap = $(BUILD)/$(1)/1_floorplan.odb
 input_3_global_place = $(BUILD)/$(1)/2_scan_swap.odb
 input_4_scan_stitch = $(BUILD)/$(1)/3_global_place.odb
 input_5_detail_place = $(BUILD)/$(1)/4_scan_stitch.odb
-flow_files = flow/common/procs.tcl $(wildcard flow/$(1)/*.tcl) $(foreach mode,$($(1)_MODES),constraints/$(1)/$(mode).sdc)
+stage_script = $(or $(wildcard flow/$(1)/$(script_$(2)).tcl),flow/common/$(script_$(2)).tcl)
+flow_files = flow/common/procs.tcl $(wildcard flow/$(1)/*.tcl) $(foreach mode,$($(1)_MODES),constraints/$(1)/$(mode).sdc) \
+	$($(1)_LAYOUT_VIEWS) $($(1)_FLOW_INPUTS)
+run_stage = LEVEL=$(1) FLOW_BUILD=$(BUILD) $(TIME) -o $(2).time $(PNR_RUN) $(PNR_LOG) $(2).log $(3) > /dev/null
 
 define stage_rule
-$(BUILD)/$(1)/$(2).odb: $(call input_$(2),$(1)) flow/common/$(script_$(2)).tcl $(call flow_files,$(1))
+$(BUILD)/$(1)/$(2).odb: $(call input_$(2),$(1)) $(call stage_script,$(1),$(2)) $(call flow_files,$(1))
 	mkdir -p $$(@D)
-	LEVEL=$(1) FLOW_BUILD=$(BUILD) $(TIME) -o $$(@:.odb=.time) $$(PNR_RUN) $$(PNR_LOG) $$(@:.odb=.log) flow/common/$(script_$(2)).tcl > /dev/null
+	$$(call run_stage,$(1),$$(basename $$@),$(call stage_script,$(1),$(2)))
+$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb
 endef
 
 define layout_rules
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(1),$(stage))))
-$(1): $(BUILD)/$(1)/5_detail_place.odb $(1)-timing $(1)-abstract
+.PHONY: $(1)-timing $(1)-abstract
+$(1): $(BUILD)/$(1)/5_detail_place.odb $(1)-timing $($(1)_GOALS)
 $(1)-timing: $(foreach mode,$($(1)_MODES),$(BUILD)/$(1)/reports/timing_$(mode).txt)
 $(BUILD)/$(1)/reports/timing_%.txt: $(BUILD)/$(1)/5_detail_place.odb flow/common/timing.tcl $(call flow_files,$(1))
-	LEVEL=$(1) FLOW_BUILD=$(BUILD) MODE=$$* $(TIME) -o $$(@:.txt=.time) $$(PNR_RUN) $$(PNR_LOG) $$(@:.txt=.log) flow/common/timing.tcl > /dev/null
+	MODE=$$* $$(call run_stage,$(1),$$(basename $$@),flow/common/timing.tcl)
 $(1)-abstract: $(BUILD)/$(1)/abstract/$($(1)_TOP).lef $(foreach corner,SS FF TT,$(BUILD)/$(1)/abstract/$($(1)_TOP)_$(corner).lib)
 $(BUILD)/$(1)/abstract/$($(1)_TOP).lef: $(BUILD)/$(1)/abstract/$($(1)_TOP)_SS.lib
 $(BUILD)/$(1)/abstract/$($(1)_TOP)_%.lib: $(BUILD)/$(1)/5_detail_place.odb flow/common/abstract.tcl $(call flow_files,$(1))
 	mkdir -p $$(@D)
-	LEVEL=$(1) FLOW_BUILD=$(BUILD) CORNER=$$* $(TIME) -o $$(@:.lib=.time) $$(PNR_RUN) $$(PNR_LOG) $$(@:.lib=.log) flow/common/abstract.tcl > /dev/null
+	CORNER=$$* $$(call run_stage,$(1),$$(basename $$@),flow/common/abstract.tcl)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
@@ -80,11 +88,37 @@ partition-equiv: $(BUILD)/partition/4_scan_stitch.odb
 	$(EQUIV_RUN) $(BUILD)/partition/equiv $(partition_TOP) $(BUILD)/partition/4_scan_stitch.v \
 		$(call synth_netlist,partition) "$(call synth_rtl,partition)" "$(partition_MACRO_LIBS)" "$(partition_SCAN_OUTPUTS)"
 
-partition-early: $(BUILD)/partition/4_scan_stitch.odb
-	signoff run signoff/partition.toml --early $(BUILD)/partition/4_scan_stitch.def
+# sign-off
+# each run writes to its own folder, since a run empties its folder first
+SIGNOFF_JOBS ?= $(THREADS)
+signoff_run = signoff run -j $(SIGNOFF_JOBS) signoff/$(1).toml --out $(BUILD)/signoff/$(2)
+early_def_partition := $(BUILD)/partition/4_scan_stitch.def
+early_def_precoder := $(BUILD)/precoder/4_scan_stitch.def
 
-partition-ci: $(BUILD)/partition/4_scan_stitch.odb partition-equiv partition-early
-	python3 scripts/check_floorplan.py --level partition --def $(BUILD)/partition/1_floorplan.def
-	python3 scripts/check_floorplan.py --level partition --def $(BUILD)/partition/4_scan_stitch.def
+signoff-lock:
+	signoff lock
 
-ci: partition-ci
+define signoff_rules
+.PHONY: $(1)-early $(1)-start
+$(1)-early: $(early_def_$(1))
+	$(call signoff_run,$(1),$(1).early) --early $(early_def_$(1))
+$(1)-start:
+	$(call signoff_run,$(1),$(1).start) --only lock,design,bench
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+# continuous integration
+# the mutants run joins the list when it is ready
+CI_JOBS ?= 2
+CI_MUTANTS ?=
+# the longest chain goes first: the top's early check waits for the partition's views and the top's stitch
+CI_STEPS := signoff-lock precoder-early partition-early partition-equiv check-floorplan-placed \
+	$(foreach level,$(LEVELS),$(level)-start) $(CI_MUTANTS)
+
+.PHONY: check-floorplan-placed
+check-floorplan-placed: $(BUILD)/partition/4_scan_stitch.def
+	python3 scripts/check_floorplan.py --level partition --def $<
+
+ci:
+	$(MAKE) -j$(CI_JOBS) ci-checks
+ci-checks: $(CI_STEPS)

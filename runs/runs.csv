@@ -16,3 +16,6 @@ t04c,precoder,detail_place,-0.120,-11.839,-0.007,0.0995,not routed,10130
 t04d,precoder,detail_place,-0.187,-20.508,0.005,0.0999,not routed,10162
 t05,precoder,detail_place,-0.177,-21.676,0.002,0.0997,not routed,10175
 p08,partition,detail_place,-0.068,-1.393,-0.012,0.0985,not routed,11347
+p09,partition,detail_place,-0.057,-0.929,0.015,0.0997,not routed,11705
+t06,precoder,detail_place,0.000,0.000,0.035,0.0991,not routed,8268
+c01,both,ci from a clean clone (620 s),,,,,,

@@ -14,8 +14,14 @@ improve_placement
 optimize_mirroring
 check_placement
 
-set enable_loads [llength [get_pins -of_objects [get_nets $scan_enable_port] -filter "direction == input"]]
-if {$enable_loads > $max_fanout} { fail "$scan_enable_port drives $enable_loads pins without a buffer tree" }
+# scan enable tree, from behind the port buffer
+set enable [get_nets -of_objects [get_ports $scan_enable_port]]
+set loads [get_pins -of_objects $enable -filter "direction == input"]
+if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+    set enable [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]]
+    set loads [get_pins -of_objects $enable -filter "direction == input"]
+}
+if {[llength $loads] > $max_fanout} { fail "$scan_enable_port drives [llength $loads] pins without a buffer tree" }
 
 estimate_parasitics -placement
 check_endpoints

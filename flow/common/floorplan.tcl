@@ -6,7 +6,7 @@ read_verilog $netlist
 link_design $design
 read_constraints $flow_mode
 
-source flow/$level/floorplan.tcl
+source flow/$level/plan.tcl
 
 check_macros
 check_supplies

@@ -95,9 +95,12 @@ proc tied {pin} {
 
 proc check_endpoints {{excused {}}} {
     set open {}
-    foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+    set endpoints [concat [all_registers -data_pins] [lmap port [all_outputs] { sta::find_pin [get_full_name $port] }]]
+    foreach pin $endpoints {
         set name [get_full_name $pin]
         if {[llength [lmap pattern $excused { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
+        # a pin that case analysis holds has no path to time
+        if {[sta::pin_sim_logic_value $pin] ne "X"} continue
         set slack [get_property $pin slack_max]
         if {($slack eq "INF" || abs($slack) > 1e20) && ![tied $pin]} { lappend open $name }
     }

@@ -26,6 +26,17 @@ proc output_net {inst pin} {
     return $net
 }
 
+# a buffer in the core's top row, under the port's pin
+proc port_buffer {name} {
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::port_buffer] [string map {[ _ ] {}} $name]_buffer]
+    set pin [lindex [[lindex [[$::block findBTerm $name] getBPins] 0] getBoxes] 0]
+    set core [$::block getCoreArea]
+    $buffer setLocation [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [[$buffer getMaster] getWidth]))}] \
+        [expr {[$core yMax] - [[$buffer getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 # chains by location
 # flops are split by x into equal chains, and each chain walks its vertical strips from the
 # pin edge down and back up in turn
@@ -69,7 +80,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # stitch
 set chain 0
 foreach order $chains {
-    set previous [port_net ${scan_in_port}\[$chain\]]
+    set buffer [port_buffer ${scan_in_port}\[$chain\]]
+    [$buffer findITerm A] connect [port_net ${scan_in_port}\[$chain\]]
+    set previous [output_net $buffer Y]
     foreach inst $order {
         set si [$inst findITerm SI]
         if {[$si getNet] ne "NULL"} { $si disconnect }
@@ -88,14 +101,9 @@ foreach order $chains {
             }
         }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$chain]
+    set buffer [port_buffer ${scan_out_port}\[$chain\]]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out
-    set pin [lindex [[lindex [[$block findBTerm ${scan_out_port}\[$chain\]] getBPins] 0] getBoxes] 0]
-    set core [$block getCoreArea]
-    $buffer setLocation [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [[$buffer getMaster] getWidth]))}] \
-        [expr {[$core yMax] - [[$buffer getMaster] getHeight]}]
-    $buffer setPlacementStatus PLACED
     puts "scan: chain $chain has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
     incr chain
 }

@@ -60,13 +60,13 @@ set scan_strip 8.0
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
-set scan_out_buffer BUFx4_ASAP7_75t_L
 # tied low in the netlist until the chains are stitched
 set scan_outputs {scan_out*}
 # first flop of a two-stage synchronizer
 set scan_no_chain_end {*.stage1}
 
 # placement and repair
+set port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.70
 set wire_rc_layer_clock M5
 set max_fanout 24

@@ -1,18 +1,18 @@
 source flow/common/procs.tcl
 flow_setup
 load_stage 5_detail_place
-read_constraints $flow_mode
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# a global route of a copy, which changes nothing; the log gives the tightest place and its demand
-file delete $build/reports/congestion.rpt
-set clean [check_routability -report_file $build/reports/congestion.rpt]
+# a trial global route, never saved; its report lists the crowded places
+set report $build/reports/congestion.rpt
+file delete $report
+global_route -allow_congestion -verbose -congestion_report_file $report
 set crowded 0
-if {[file exists $build/reports/congestion.rpt]} {
-    set report [open $build/reports/congestion.rpt]
-    set crowded [llength [regexp -all -inline {violation type} [read $report]]]
-    close $report
+if {[file exists $report]} {
+    set in [open $report]
+    set crowded [llength [regexp -all -inline {violation type} [read $in]]]
+    close $in
 }
 set out [open $build/reports/congestion.txt w]
-puts $out "routable $clean"
 puts $out "crowded places $crowded"
 close $out

@@ -31,7 +31,16 @@ proc port_x {name} {
     expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}
 }
 
-# the port's tie cell gives way to a buffer placed in the spine's top row below the port
+# a buffer in the spine's top row, below the port's pin
+proc port_buffer {name} {
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::port_buffer] [string map {[ _ ] {}} $name]_buffer]
+    set top [lindex [lsort -integer [lmap row [$::block getRows] { lindex [$row getOrigin] 1 }]] end]
+    $buffer setLocation [expr {int([port_x $name] * $::dbu)}] $top
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# the port's tie cell gives way to a buffer
 proc drive_port {name from} {
     set out [port_net $name]
     foreach iterm [$out getITerms] {
@@ -42,12 +51,9 @@ proc drive_port {name from} {
             odb::dbInst_destroy $driver
         }
     }
-    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::scan_out_buffer] [string map {[ _ ] {}} $name]_buffer]
+    set buffer [port_buffer $name]
     [$buffer findITerm A] connect $from
     [$buffer findITerm Y] connect $out
-    set top [lindex [lsort -integer [lmap row [$::block getRows] { lindex [$row getOrigin] 1 }]] end]
-    $buffer setLocation [expr {int([port_x $name] * $::dbu)}] $top
-    $buffer setPlacementStatus PLACED
 }
 
 # flops by clock
@@ -94,7 +100,9 @@ proc clear_end {order} {
 }
 
 proc stitch {chain order} {
-    set previous [port_net ${::scan_in_port}\[$chain\]]
+    set buffer [port_buffer ${::scan_in_port}\[$chain\]]
+    [$buffer findITerm A] connect [port_net ${::scan_in_port}\[$chain\]]
+    set previous [output_net [$buffer findITerm Y] [$buffer getName]_Y]
     foreach inst $order {
         set si [$inst findITerm SI]
         if {[$si getNet] ne "NULL"} { $si disconnect }

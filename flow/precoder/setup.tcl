@@ -13,18 +13,11 @@ set tech_lef $kit/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt $vts { set _ $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
-set driver_cell BUFx4_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
-# partition views
-# the placed abstract of the partition once its flow has written one, else a stand-in of the planned size
+# partition views, as the partition flow writes them after its detailed placement
 set partition_master precoder_partition
 set partition_views $::env(FLOW_BUILD)/partition/abstract
-if {[info exists ::env(PARTITION_VIEWS)]} {
-    set partition_views $::env(PARTITION_VIEWS)
-} elseif {![file exists $partition_views/$partition_master.lef]} {
-    set partition_views $build/placeholder
-}
 set macro_lefs [list $partition_views/$partition_master.lef]
 set macro_libs {}
 foreach view_corner {SS FF TT} {
@@ -61,7 +54,6 @@ set strap_m7 {width 0.544 spacing 2.156 pitch 5.4 offset 1.2}
 set strap_m8 {width 1.6 spacing 1.525 pitch 6.25 offset 2.0}
 set cut_pitch_m6_m7 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
-set bump_map flow/precoder/bumps.csv
 
 # scan
 set scan_swaps {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
@@ -73,7 +65,6 @@ set scan_strip 8.0
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
-set scan_out_buffer BUFx4_ASAP7_75t_L
 # first flop of a two-stage synchronizer
 set scan_no_chain_end {*.stage1$*}
 set scan_balance 0.10
@@ -83,6 +74,7 @@ set scan_outputs {scan_out*}
 # only the scan enable is left free in the flow: test mode passes the resets straight to apb_pready and
 # the TAP, so freeing it would add paths across the clocks that no mode has
 set test_controls {scan_en}
+set port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.60
 set max_fanout 24
 

@@ -69,20 +69,15 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # bump map
-# the map gives the M9 rail centres on the die, and both nets repeat at the same pitch
+# made for this outline; it gives the M9 rail centres on the die, and both nets repeat at the same pitch
+set bump_map $build/bumps.csv
+exec python3 scripts/bumps.py --die [format %.3f $die_width] [format %.3f $die_height] --margin $edge_margin --out $bump_map
 set map [open $bump_map]
 set rails {}
 while {[gets $map line] >= 0} {
     if {[string match #* $line] || [string match kind,* $line]} continue
     lassign [split $line ,] kind name net layer x y width pitch
-    switch $kind {
-        die {
-            if {abs($x - $die_width) > 0.001 || abs($y - $die_height) > 0.001} {
-                fail [format "%s is for a die of %s x %s um: run scripts/bumps.py --die %.3f %.3f --margin %s --out %s" $bump_map $x $y $die_width $die_height $edge_margin $bump_map]
-            }
-        }
-        rail { dict set rails $net [list layer $layer x $x width $width pitch $pitch] }
-    }
+    if {$kind eq "rail"} { dict set rails $net [list layer $layer x $x width $width pitch $pitch] }
 }
 close $map
 set rail_layer [dict get $rails $power_net layer]
