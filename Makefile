@@ -17,6 +17,9 @@ partition_SDC := constraints/partition/func.sdc
 partition_MODES := func bist shift
 partition_RESETS := rst_n
 partition_SCAN_OUTPUTS := scan_out
+# synthesis aims 5% inside the period, since the solver's multipliers lost
+# 40 to 60 ps to placement at no margin (runs p09 and p10)
+$(BUILD)/partition/synth/precoder_partition.v: SYNTH_MARGIN = 0.05
 partition_GOALS := partition-abstract
 
 # synthesis, for any level
@@ -99,18 +102,19 @@ signoff-lock:
 	signoff lock
 
 define signoff_rules
-.PHONY: $(1)-early $(1)-start
+.PHONY: $(1)-early $(1)-start $(1)-mutants
 $(1)-early: $(early_def_$(1))
 	$(call signoff_run,$(1),$(1).early) --early $(early_def_$(1))
 $(1)-start:
 	$(call signoff_run,$(1),$(1).start) --only lock,design,bench
+$(1)-mutants:
+	$(call signoff_run,$(1),$(1).mutants) --only mutants
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 # continuous integration
-# the mutants run joins the list when it is ready
-CI_JOBS ?= 2
-CI_MUTANTS ?=
+CI_JOBS ?= 3
+CI_MUTANTS ?= $(foreach level,$(LEVELS),$(level)-mutants)
 # the longest chain goes first: the top's early check waits for the partition's views and the top's stitch
 CI_STEPS := signoff-lock precoder-early partition-early partition-equiv check-floorplan-placed \
 	$(foreach level,$(LEVELS),$(level)-start) $(CI_MUTANTS)
