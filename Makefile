@@ -30,7 +30,7 @@ synth_rtl = $(addprefix $(BUILD)/$(1)/synth/rtl/,$(notdir $($(1)_RTL)))
 define synth_rules
 .PHONY: $(1)-synth
 $(1)-synth: $(call synth_netlist,$(1))
-$(call synth_netlist,$(1)): $$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LIBS) $(SYNTH_SCRIPT) tools/tools.mk
+$(call synth_netlist,$(1)): $$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LIBS) $(SYNTH_SCRIPT) tools/tools.mk Makefile
 	rm -rf $$(@D)/rtl
 	mkdir -p $$(@D)/rtl
 	cp $$($(1)_RTL) $$(@D)/rtl/

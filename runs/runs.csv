@@ -22,3 +22,5 @@ c01,both,ci from a clean clone (620 s),,,,,,
 p10a,partition,detail_place (no synthesis margin),-0.057,-0.929,0.015,,not routed,
 p10b,partition,detail_place (5% synthesis margin),0.000,0.000,0.016,,not routed,
 p10c,partition,detail_place (10% synthesis margin),-0.014,-0.031,0.014,,not routed,
+p11,partition,detail_place with timing repair,0.000,0.000,0.015,0.0997,not routed,11705
+t07,precoder,detail_place with timing repair,0.000,0.000,0.025,0.0991,not routed,

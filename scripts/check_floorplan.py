@@ -214,7 +214,7 @@ def main():
     if high:
         misses.append(f"wires on {high}, above {top_layer}")
 
-    # scan chains, followed from each scan input through buffers to its scan output
+    # scan chains, followed from each scan input through buffers and inverters to its scan output
     if floorplan:
         return report(misses)
     driven_by = {}
@@ -233,26 +233,41 @@ def main():
         net = driven_by.get(("PIN", port)) or driven_by.get(("PIN", port.replace("[", "\\[").replace("]", "\\]")))
         flops, last, seen = [], None, set()
         while net is not None and net not in seen:
-            seen.add(net)
-            connections = nets[net]
-            if any(inst == "PIN" and pin.replace("\\", "") == end_port for inst, pin in connections):
-                break
-            step = None
-            for inst, pin in connections:
-                master = components.get(inst, (None,))[0]
-                if master in scan_masters and pin == "SI":
-                    flops.append(inst)
-                    last = inst
-                    step = (inst, "QN")
-                    break
-            if step is None:
-                for inst, pin in connections:
-                    master = components.get(inst, ("",))[0] or ""
-                    if pin == "A" and (master.startswith("BUF") or master.startswith("HB")):
-                        step = (inst, "Y")
+            # the next scan input or the scan output, behind buffers and inverters
+            found, frontier = None, [net]
+            for _ in range(8):
+                ahead = []
+                for here in frontier:
+                    if here in seen and here != net:
+                        continue
+                    seen.add(here)
+                    connections = nets[here]
+                    if any(inst == "PIN" and pin.replace("\\", "") == end_port for inst, pin in connections):
+                        found = ("PIN", end_port)
                         break
-            net = driven_by.get(step) if step else None
-        else:
+                    for inst, pin in connections:
+                        master = components.get(inst, ("",))[0] or ""
+                        if master in scan_masters and pin == "SI":
+                            found = (inst, "QN")
+                            break
+                        if pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                            out = driven_by.get((inst, "Y"))
+                            if out is not None:
+                                ahead.append(out)
+                    if found:
+                        break
+                if found or not ahead:
+                    break
+                frontier = ahead
+            if found is None:
+                net = None
+                break
+            if found[0] == "PIN":
+                break
+            flops.append(found[0])
+            last = found[0]
+            net = driven_by.get(found)
+        if net is None:
             misses.append(f"scan chain {chain} does not reach {end_port}")
         lengths.append(len(flops))
         stitched.update(flops)

@@ -12,6 +12,13 @@ repair_design
 detailed_placement
 improve_placement
 optimize_mirroring
+
+# timing repair
+# placement moves the worst multiplier paths by tens of ps from one netlist
+# to the next, so sizing and buffering close what remains at this stage
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_repair_margin
+detailed_placement
 check_placement
 
 # scan enable tree, from behind the port buffer

@@ -70,3 +70,6 @@ set port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.70
 set wire_rc_layer_clock M5
 set max_fanout 24
+
+# placed timing repair, in ps
+set setup_repair_margin 10

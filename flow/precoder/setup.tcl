@@ -78,6 +78,9 @@ set port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.60
 set max_fanout 24
 
+# placed timing repair, in ps
+set setup_repair_margin 10
+
 # clock tree
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
