@@ -736,9 +736,15 @@ flip-flops (``SDFHx1``, 0.365 um2) and the rest about 0.126 um2. The SRAM
    * - core, first estimate
      - 10,810 um2, near 104 x 104 um
      - 454 x 256 um = 116,224 um2
-   * - first synthesis
-     - to be measured
-     - to be measured
+   * - instances, first full synthesis
+     - 50,921 and 4 SRAMs
+     - 40,381 of the top's own
+   * - cell area, synthesis (SRAMs included at the partition)
+     - 10,519 um2
+     - 
+   * - core as built at 54.0% (run p11)
+     - 140.40 x 140.40 um, die 142.56 x 142.56 um
+     - 608.69 x 336.96 um (run t07)
 
 The partition's outline snaps to 385 rows (103.95 um) and the block's to 948
 rows (255.96 um). The block's area is eight partitions (86,528 um2), the
@@ -746,8 +752,15 @@ spine (454 x 48 um, 21,792 um2), three channels of 10 x 208 um (6,240 um2)
 and a 4 um margin at the west and east edges (1,664 um2). The spine's height
 comes from its routing, and the top's cells fill about 14% of it.
 
-SLVT cells must stay at or below 28% of the instances (share to be
-measured).
+The first synthesis replaced the estimate. The partition holds about twice
+the planned instances, because the solver, the union and the normalization
+alone take some 33,000 cells, so its core is 140.4 um on a side and not
+104; the block grows with it. The spine keeps its planned 40.5 um
+(150 rows), with 9.94 um channels, and its cells fill 34% of its rows.
+
+SLVT cells must stay at or below 28% of the instances. After placement
+they are 5.1% of the partition's cells and 0.6% of the top's own (runs p11
+and t07).
 
 Outline
 ~~~~~~~
