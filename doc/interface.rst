@@ -11,8 +11,12 @@ Ports
 -----
 
 All functional ports are synchronous to ``clk`` unless the table says
-otherwise. Every input is captured by a flip-flop and every output is driven
-by one.
+otherwise. Every input reaches a flip-flop through at most one gate
+(``weight_ready`` passes one multiplexer into the ``weight_valid``
+flip-flop, so that a beat is never handed over twice), and every output
+comes from a flip-flop. ``srs_ready``, ``weight_valid`` and ``apb_pready``
+are also gated by their domain's reset, so that they fall as soon as the
+reset is asserted.
 
 .. list-table::
    :header-rows: 1

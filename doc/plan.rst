@@ -245,7 +245,9 @@ Partition ports
 
 Every partition port is registered within a few microns of its pin: inputs
 are captured by a flip-flop before any logic, and outputs come straight from
-one.
+one. ``test_mode`` is the exception: it is static and goes straight to the
+clock gates' test enables, since a scanned flip-flop there would gate clocks
+during shift.
 
 .. list-table::
    :header-rows: 1
