@@ -33,6 +33,7 @@
       "+test=workload",
       "+test=union",
       "+test=review",
+      "+test=amplitude",
       "+test=malformed",
       "+test=apb",
       "+test=resets",

@@ -54,6 +54,7 @@
       "+test=workload",
       "+test=union",
       "+test=review",
+      "+test=amplitude",
       "+test=malformed",
       "+test=apb",
       "+test=resets",

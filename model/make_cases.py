@@ -42,6 +42,40 @@ def silent_user(rng):
     return channels.srs_beats(antennas)
 
 
+def scaled(antennas, shifts):
+    return [[(int(round(i * 2.0 ** -shift)), int(round(q * 2.0 ** -shift))) for i, q in antenna]
+            for antenna, shift in zip(antennas, shifts)]
+
+
+def faded_rbg(rng, shift, silent=()):
+    antennas = scaled(rbg_with_union(rng, 16)[1], [shift] * USERS)
+    for user in silent:
+        antennas[user] = [(0, 0)] * 64
+    return channels.srs_beats(antennas)
+
+
+def spread_users(rng, shifts):
+    return channels.srs_beats(scaled(rbg_with_union(rng, 16)[1], shifts))
+
+
+def shuffled_shifts(rng, first):
+    return [first + int(s) for s in rng.permutation(USERS)]
+
+
+def top_beam_user(rng):
+    # users 0 to 6 at a quarter of full scale, and user 7 alone above 1,024 on beam 63,
+    # which the union places in slot 15
+    beams = [int(b) for b in rng.permutation(63)[:15]]
+    antennas = []
+    for u in range(USERS - 1):
+        antennas.append(channels.user_channel(rng, beams[2 * u:2 * u + 2], []))
+    antennas = scaled(antennas, [2] * (USERS - 1))
+    waves = [(63, 1700.0, rng.uniform(0, 2 * np.pi)), (beams[14], 150.0, rng.uniform(0, 2 * np.pi))]
+    x = channels.plane_waves(waves) + rng.normal(0, 6.0, 64) + 1j * rng.normal(0, 6.0, 64)
+    antennas.append(channels.quantize(x))
+    return channels.srs_beats(antennas)
+
+
 def build_cases():
     cases = {}
 
@@ -70,6 +104,20 @@ def build_cases():
     cut = cut[:20] + [0] * 44
     cases["padded"] = [(cut, DEFAULT_LOADING, DEFAULT_FLOOR),
                        (rbg_with_union(rng, 16)[0], DEFAULT_LOADING, DEFAULT_FLOOR)]
+
+    # full scale down to 1/512, for whole RBGs and for single users, so that n, shH, k
+    # and q take many values; one strong user among seven at 1/64 brings its P below 2^21
+    rng = np.random.default_rng(0x5005)
+    amplitude = [(spread_users(rng, [0] + [6] * (USERS - 1)), 0)]
+    amplitude += [(faded_rbg(rng, shift), DEFAULT_LOADING) for shift in (1, 2)]
+    amplitude.append((top_beam_user(rng), DEFAULT_LOADING))
+    amplitude += [(faded_rbg(rng, shift), DEFAULT_LOADING) for shift in (3, 4, 6, 7)]
+    amplitude.append((faded_rbg(rng, 5, silent=[0]), DEFAULT_LOADING))
+    amplitude += [(faded_rbg(rng, shift), DEFAULT_LOADING) for shift in (8, 9)]
+    amplitude.append((top_beam_user(rng), DEFAULT_LOADING))
+    amplitude.append((spread_users(rng, shuffled_shifts(rng, 4)), 0))
+    amplitude.append((spread_users(rng, shuffled_shifts(rng, 0)), DEFAULT_LOADING))
+    cases["amplitude"] = [(beats, loading, DEFAULT_FLOOR) for beats, loading in amplitude]
     return cases
 
 

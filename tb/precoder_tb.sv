@@ -7,6 +7,8 @@ module precoder_tb;
   localparam int CASE_REVIEW   = 2;
   localparam int CASE_CONFIG   = 3;
   localparam int CASE_PADDED   = 4;
+  localparam int CASE_AMPLITUDE = 5;
+  localparam int CASES         = 6;
   localparam int MAX_RBGS      = 32;
 
   localparam logic [11:0] ADDR_ID           = 12'h000;
@@ -178,10 +180,10 @@ module precoder_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   // vectors, case c RBG i beat b at line (c * MAX_RBGS + i) * 64 + b
-  logic [191:0] case_inputs  [0:5*MAX_RBGS*64-1];
-  logic [255:0] case_outputs [0:5*MAX_RBGS*64-1];
-  logic [63:0]  case_metas   [0:5*MAX_RBGS-1];
-  int case_rbgs [0:4];
+  logic [191:0] case_inputs  [0:CASES*MAX_RBGS*64-1];
+  logic [255:0] case_outputs [0:CASES*MAX_RBGS*64-1];
+  logic [63:0]  case_metas   [0:CASES*MAX_RBGS-1];
+  int case_rbgs [0:CASES-1];
 
   function automatic logic [191:0] case_in(int case_id, int index, int beat);
     return case_inputs[(case_id * MAX_RBGS + index) * 64 + beat];
@@ -201,13 +203,14 @@ module precoder_tb;
       CASE_UNION:    return "union";
       CASE_REVIEW:   return "review";
       CASE_CONFIG:   return "config";
-      default:       return "padded";
+      CASE_PADDED:   return "padded";
+      default:       return "amplitude";
     endcase
   endfunction
 
   task automatic load_cases();
     foreach (case_metas[i]) case_metas[i] = '1;
-    for (int c = 0; c < 5; c++) begin
+    for (int c = 0; c < CASES; c++) begin
       string base = {"tests/cases/", case_name(c)};
       $readmemh({base, ".in.hex"}, case_inputs, c * MAX_RBGS * 64);
       $readmemh({base, ".out.hex"}, case_outputs, c * MAX_RBGS * 64);
@@ -215,7 +218,7 @@ module precoder_tb;
     end
 
     // a meta line with B outside 8..16 ends the case
-    for (int c = 0; c < 5; c++) begin
+    for (int c = 0; c < CASES; c++) begin
       case_rbgs[c] = 0;
       for (int i = 0; i < MAX_RBGS; i++) begin
         logic [63:0] meta;
@@ -228,6 +231,8 @@ module precoder_tb;
     if (case_rbgs[CASE_UNION] != 6) fail($sformatf("union case holds %0d RBGs, not 6", case_rbgs[CASE_UNION]));
     if (case_rbgs[CASE_CONFIG] != 16) fail($sformatf("config case holds %0d RBGs, not 16", case_rbgs[CASE_CONFIG]));
     if (case_rbgs[CASE_PADDED] != 2) fail($sformatf("padded case holds %0d RBGs, not 2", case_rbgs[CASE_PADDED]));
+    if (case_rbgs[CASE_AMPLITUDE] != 14)
+      fail($sformatf("amplitude case holds %0d RBGs, not 14", case_rbgs[CASE_AMPLITUDE]));
     if (case_rbgs[CASE_REVIEW] < 4) fail($sformatf("review case holds %0d RBGs", case_rbgs[CASE_REVIEW]));
   endtask
 
@@ -1178,6 +1183,25 @@ module precoder_tb;
     finish_run();
   endtask
 
+  // channels from full scale down to 1/512, a strong user among weak ones, and a silent
+  // user 0; the case is streamed from reset, so its RBG i lands on partition i mod 8
+  task automatic test_amplitude();
+    rbg_ref_t rbgs[$];
+    watchdog_ns = 150000.0;
+    ready_mode = READY_RANDOM;
+    for (int i = 0; i < case_rbgs[CASE_AMPLITUDE]; i++) rbgs.push_back(make_ref(CASE_AMPLITUDE, i, 200 + i));
+    stream(rbgs, 0, 1'b1);
+    wait_drained(100000.0);
+    #800.0;
+    check_counters("after the amplitude case");
+
+    // again with gaps, now from partition 6 on
+    ready_mode = READY_HIGH;
+    foreach (rbgs[i]) rbgs[i].tag = 100 + i;
+    stream(rbgs, 2, 1'b1);
+    finish_run();
+  endtask
+
   // malformed input, counters, sticky flags and clear
   task automatic test_malformed();
     rbg_ref_t rbgs[$];
@@ -1573,6 +1597,7 @@ module precoder_tb;
       "workload":    test_workload();
       "union":       test_union();
       "review":      test_review();
+      "amplitude":   test_amplitude();
       "malformed":   test_malformed();
       "resets":      test_resets();
       "apb":         test_apb();
