@@ -40,7 +40,8 @@
       "+test=tap",
       "+test=bist_traffic",
       "+test=bist_stuck +ram_stuck=u_partition_5.u_ram_scratch",
-      "+test=bist_every +ram_stuck=u_ram_"
+      "+test=bist_every +ram_stuck=u_ram_",
+      "+test=bist_every +ram_stuck0=u_ram_"
     ]
   },
   "spec": "doc/plan.rst",

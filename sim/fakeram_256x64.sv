@@ -14,18 +14,27 @@ module fakeram_256x64 (
   logic [63:0] read_word;
   logic        read_last;
   logic        stuck;
+  logic        stuck_low;
 
-  // +ram_stuck=NAME holds bit 0 of every word at 1 in each instance whose
-  // path contains NAME, for the BIST test
+  // +ram_stuck=NAME holds bit 0 of every word at 1, and +ram_stuck0=NAME at
+  // 0, in each instance whose path contains NAME, for the BIST tests
   initial begin
     string name;
+    string path;
     stuck = 1'b0;
+    stuck_low = 1'b0;
+    path = $sformatf("%m");
     if ($value$plusargs("ram_stuck=%s", name)) begin
-      string path;
-      path = $sformatf("%m");
       for (int i = 0; i + name.len() <= path.len(); i++) begin
         if (path.substr(i, i + name.len() - 1) == name) begin
           stuck = 1'b1;
+        end
+      end
+    end
+    if ($value$plusargs("ram_stuck0=%s", name)) begin
+      for (int i = 0; i + name.len() <= path.len(); i++) begin
+        if (path.substr(i, i + name.len() - 1) == name) begin
+          stuck_low = 1'b1;
         end
       end
     end
@@ -34,10 +43,10 @@ module fakeram_256x64 (
   always_ff @(posedge clk) begin
     read_last <= ce_in && !we_in;
     if (ce_in && we_in) begin
-      memory[addr_in] <= wd_in | {63'd0, stuck};
+      memory[addr_in] <= (wd_in | {63'd0, stuck}) & ~{63'd0, stuck_low};
     end
     if (ce_in && !we_in) begin
-      read_word <= memory[addr_in] | {63'd0, stuck};
+      read_word <= (memory[addr_in] | {63'd0, stuck}) & ~{63'd0, stuck_low};
     end
   end
 
