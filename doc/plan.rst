@@ -1117,3 +1117,107 @@ Modes
      - March C- on all 32 SRAMs at speed
 
 ``apb_pclk`` (10 ns) and ``tap_tck`` (40 ns) run in every mode.
+
+Verification
+------------
+
+The reference model in ``model/`` computes the datapath arithmetic bit for
+bit, and its accuracy against double-precision zero-forcing is given in the
+model's manual. The self-checking testbench, written from this
+specification and the interface manual, compares every weight beat with the
+model's vectors and checks every port rule that a bench can see. Its twelve
+runs take about 30 s together at RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - a 137-RBG carrier at 16 beams, the peak-power window, the carrier
+       and RBG figures
+   * - ``union``
+     - unions of 8, 12 and 16 beams, random source gaps and
+       ``weight_ready``
+   * - ``review``
+     - the design-review cases, ``weight_ready`` held low
+   * - ``amplitude``
+     - RBGs from full scale down to 1/512, users of very different
+       strength, an all-zero user 0
+   * - ``malformed``
+     - broken RBGs, counters and sticky flags
+   * - ``apb``
+     - registers, errors, a configuration write in mid-carrier
+   * - ``resets``
+     - each reset alone in mid-traffic, an access in the first cycle after
+   * - ``tap``
+     - IDCODE, BYPASS, TRST release into Shift-DR, BIST from idle and
+       aborted
+   * - ``bist_traffic``
+     - BIST asked for in mid-carrier and in the middle of an RBG
+   * - ``bist_stuck``
+     - one scratch SRAM with a bit stuck at 1
+   * - ``bist_every`` (twice)
+     - every SRAM with a bit stuck at 1, then at 0
+
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off tool's mutation check passes at both levels. These survivors
+were traced through the RTL, and no input that the specification allows
+makes them change a checked output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - mutant
+     - why no test sees it
+   * - ``normalize``
+     - user 0's zero-norm flag kept at 0 in the gain store
+     - a zero-norm user's values are all zero and its gain is 0, so its
+       weights are zero either way; the flag and counter come from the
+       pulse
+   * - ``deal_ingress``
+     - ``!waiting_union`` held at 1 in the take condition
+     - ``deal_ready`` is low while the union runs, so no first beat ever
+       arrives then
+   * - ``precoder_partition``
+     - channel RAM 0's chip enable held at 1 during a load
+     - extra reads whose data nothing takes; power only
+   * - ``memory_bist``
+     - the address register's reset held off
+     - the address is also cleared whenever ``bist_start`` is low
+   * - ``beam_union``
+     - a constant of the sweep's idle wait inverted
+     - the padded union takes 16 cycles longer, still far inside the 1,792
+       cycles between two loads
+   * - ``substitution``
+     - ``start`` held at 1 for the slot count
+     - the beam count is latched at the copy and holds until the next one,
+       so the same value is reloaded
+   * - ``substitution``
+     - the pivot bypass held off
+     - the backward pass waits for the pivot to be written and reads the
+       same value; the longest RBG grows from 4,589 to 4,705 cycles, which
+       no specified output measures
+   * - ``corner_turn``
+     - the bank's user and tag taken at row 1 instead of row 0
+     - every row of a user carries the same tags, padding included
+   * - ``ldl``
+     - ``!pivot_item_1`` inverted in ``lower_coming`` (partition 7)
+     - not yet analysed; listed as open
+
+Weaknesses known
+~~~~~~~~~~~~~~~~
+
+- The bench checks no exact latency, so a change that only delays an RBG
+  (as two of the survivors do) passes as long as the carrier and RBG goals
+  hold.
+- The done-and-fail race of the BIST status and the APB reset during a
+  configuration capture are fixed by structure. A zero-delay simulation
+  cannot show the race itself, so the runs check only the rules that follow.
+- The amplitude run puts its lone strongest value on partition 3 by strict
+  rotation from reset, a fact of the plan and not a rule of the interface.
+- Saturation of the DFT output, of ``L`` and ``Y`` (floor below 4) and of
+  the beam weights is not reached by any vector case.
