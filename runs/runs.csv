@@ -24,3 +24,4 @@ p10b,partition,detail_place (5% synthesis margin),0.000,0.000,0.016,,not routed,
 p10c,partition,detail_place (10% synthesis margin),-0.014,-0.031,0.014,,not routed,
 p11,partition,detail_place with timing repair,0.000,0.000,0.015,0.0997,not routed,11705
 t07,precoder,detail_place with timing repair,0.000,0.000,0.025,0.0991,not routed,
+c02,both,ci with mutants from a clean clone (1435 s),,,,,,

@@ -29,7 +29,7 @@ timing is at SS with an ideal clock, before the clock tree.
 |---|---|---|---|
 | carrier (137 RBGs, 16 beams) | at most 90,000 cycles | 78,569 | bench `+test=workload` |
 | longest RBG | at most 5,000 cycles | 4,641 | bench `+test=workload` |
-| bench runs on RTL | all pass | 10 of 10 | `signoff run --only bench` |
+| bench runs on RTL | all pass | 12 of 12 | `signoff run --only bench` |
 | mutants | 26 of 30, 14 of 20 in control | passed at both levels | `signoff run --only mutants` |
 | partition placed WNS, func and bist | slack not negative at sign-off | 0 (worst +17 ps), TNS 0 | p11 |
 | top placed WNS, func and bist | slack not negative at sign-off | 0 (worst +177 ps), TNS 0 | t07 |
@@ -61,8 +61,8 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the sign-off tool's lock, design, bench and mutation checks at both
-levels, the partition's flow through global placement and scan stitch with
+It takes about 24 minutes on 15 cores (run c02). It runs the sign-off
+tool's lock, design, bench and mutation checks at both levels, the partition's flow through global placement and scan stitch with
 an equivalence check of that netlist against the RTL, the early sign-off
 check of the constraints at both levels, and the floorplan check.
 
