@@ -80,8 +80,40 @@ $(BUILD)/$(1)/abstract/$($(1)_TOP)_%.lib: $(BUILD)/$(1)/5_detail_place.odb flow/
 	CORNER=$$* $$(call run_stage,$(1),$$(basename $$@),flow/common/abstract.tcl)
 endef
 
+# routing stages, for the levels that are routed
+ROUTE_LEVELS := partition
+ROUTE_STAGES := 6_clock 7_route 8_final
+script_6_clock := clock
+script_7_route := route
+script_8_final := final
+input_6_clock = $(BUILD)/$(1)/5_detail_place.odb
+input_7_route = $(BUILD)/$(1)/6_clock.odb
+input_8_final = $(BUILD)/$(1)/7_route.odb
+partition_LAYOUT_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_LEF)/fakeram_256x64.lef
+# the kit has no layout of the SRAM, which stays an empty cell in the stream
+partition_LAYOUT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# the stream is written from the DEF's own folder, where the layout reader looks for what the DEF names
+define route_rules
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rule,$(1),$(stage))))
+.PHONY: $(1)-route $(1)-final $(1)-picture
+$(1)-route: $(BUILD)/$(1)/7_route.odb
+$(1)-final: $(addprefix $(BUILD)/$(1)/final.,def v gds) $(1)-picture
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/8_final.odb ;
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/common/merge_gds.py $($(1)_LAYOUT_GDS)
+	cd $$(@D) && $(TIME) -o final_gds.time klayout -zz -rd design=$($(1)_TOP) -rd def_file=final.def \
+		-rd lyt=$(KIT)/KLayout/asap7.lyt -rd lefs="$($(1)_LAYOUT_LEFS)" -rd gds="$($(1)_LAYOUT_GDS)" \
+		-rd out=final.gds -r $(CURDIR)/flow/common/merge_gds.py > final_gds.log 2>&1
+$(1)-picture: $(BUILD)/$(1)/reports/final.png
+$(BUILD)/$(1)/reports/final.png: $(BUILD)/$(1)/final.def flow/common/final_picture.tcl
+	LEVEL=$(1) FLOW_BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen $(TIME) -o $$(@:.png=.time) \
+		openroad -no_init -no_splash -exit flow/common/final_picture.tcl > $$(@:.png=.log) 2>&1
+endef
+
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
+$(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 
 # checks
 check-floorplan: $(BUILD)/partition/5_detail_place.def
@@ -111,6 +143,11 @@ $(1)-mutants:
 	$(call signoff_run,$(1),$(1).mutants) --only mutants
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+# the routed partition: timing, clocks and the layout checks, ahead of the decks and power
+.PHONY: partition-routed
+partition-routed: $(BUILD)/partition/final.def $(BUILD)/partition/final.gds
+	$(call signoff_run,partition,partition.route) --only slack,electrical,clocks,routing,placement
 
 # continuous integration
 CI_JOBS ?= 3

@@ -25,3 +25,6 @@ p10c,partition,detail_place (10% synthesis margin),-0.014,-0.031,0.014,,not rout
 p11,partition,detail_place with timing repair,0.000,0.000,0.015,0.0997,not routed,11705
 t07,precoder,detail_place with timing repair,0.000,0.000,0.025,0.0991,not routed,
 c02,both,ci with mutants from a clean clone (1435 s),,,,,,
+p12a,partition,clock tree and repair (placement estimate; hold at FF),0.000,0.000,0.009,0.0997,not routed,12149
+p12b,partition,final (routed and extracted; hold at FF),0.000,0.000,0.007,0.0997,0,12149
+p12c,partition,sign-off of the routed partition (slack electrical clocks routing placement),0.000,0.000,0.004,,0,12149

@@ -194,3 +194,77 @@ proc report_figures {stage} {
     close $out
     report_design_area
 }
+
+# corners
+# several corners in one session, so that repair sees setup at the slow one and hold at the fast one
+proc load_stage_corners {name corners} {
+    define_corners {*}$corners
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+    foreach corner $corners {
+        foreach lib [kit_libs $corner] { read_liberty -corner $corner $lib }
+    }
+    read_db $::build/$name.odb
+}
+
+# port budgets count from the built tree, so the constraints are read again once it stands
+proc read_tree_constraints {mode {free_test_controls 1}} {
+    set ::clock_tree_built 1
+    read_constraints $mode $free_test_controls
+    set_propagated_clock [all_clocks]
+}
+
+# clock tree figures
+# latency is taken midway between the early and late arrival, as the port budgets take it
+proc clock_latencies {clock corner} {
+    set head "($clock ^) r "
+    set found {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} continue
+        dict set found [get_full_name $pin] [expr {($early + $late) / 2}]
+    }
+    return $found
+}
+
+# count, least, mean and greatest latency of the flops and of the SRAMs at one corner, clock gates left out
+proc clock_tree_figures {clock corner} {
+    set groups {flops {} srams {}}
+    dict for {name latency} [clock_latencies $clock $corner] {
+        set cell [get_cells -of_objects [get_pins $name]]
+        if {[get_property $cell is_memory]} {
+            dict lappend groups srams $latency
+        } elseif {![string match ICG* [get_property $cell ref_name]]} {
+            dict lappend groups flops $latency
+        }
+    }
+    dict map {kind values} $groups {
+        if {![llength $values]} continue
+        list [llength $values] [tcl::mathfunc::min {*}$values] \
+            [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] [tcl::mathfunc::max {*}$values]
+    }
+}
+
+proc report_clock_tree {file clock corners} {
+    set out [open $file w]
+    puts $out [format "%-8s %-6s %6s %8s %8s %8s %8s" corner sinks count min mean max spread]
+    foreach corner $corners {
+        dict for {kind figures} [clock_tree_figures $clock $corner] {
+            lassign $figures count low mean high
+            puts $out [format "%-8s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $corner $kind $count $low $mean $high [expr {$high - $low}]]
+        }
+    }
+    close $out
+}
+
+proc report_corner_timing {file corners} {
+    set out [open $file w]
+    puts $out [format "%-8s %12s %12s %12s %12s" corner "setup worst" "setup tns" "hold worst" "hold tns"]
+    foreach corner $corners {
+        puts $out [format "%-8s %12.1f %12.1f %12.1f %12.1f" $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+    close $out
+}

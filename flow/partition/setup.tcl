@@ -73,3 +73,25 @@ set max_fanout 24
 
 # placed timing repair, in ps
 set setup_repair_margin 10
+
+# clock tree, in ps
+# repair runs at all three corners together, since setup binds at SS and hold at FF
+set timing_corners {SS TT FF}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 60
+set clock_skew_limit 80
+set clock_latency_limit 350
+set hold_repair_margin 10
+# the SRAMs' hold comes from a typical view alone, so their data pins are repaired against
+# twice the constraints' 10 ps of hold uncertainty
+set sram_hold_uncertainty 20
+
+# routing
+# the route keeps to signal_layers, under the top's M7
+set route_threads 8
+set route_adjustment 0.25
+# plain fillers of every Vt, since decaps put in after routing can break spacing to the wires
+set fill_cells [concat {*}[lmap vt $vts { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+
+# final
+set extraction_rules $kit/rcx_patterns.rules
