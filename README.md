@@ -16,9 +16,11 @@ placed eight times, and a spine top with 32 SRAMs, scan and memory BIST.
 The picture is the placed top of run t07 (placement density over the spine;
 the partitions are shown by their abstract).
 
-**The design is not signed off.** It has been built through detailed
-placement at both levels. The clock tree, routing, GDS, the full sign-off
-run, power and IR drop are not done yet; see Open items.
+**The design is not signed off.** The partition has been taken through its
+clock tree, routing and GDS (run p12, picture in doc/pictures/); the top
+through detailed placement. The top's clock tree and routing, the full
+sign-off run at both levels, power and IR drop are not done yet; see Open
+items.
 
 ## Targets and results
 
@@ -39,14 +41,19 @@ timing is at SS with an ideal clock, before the clock tree.
 | SLVT share | at most 28% of instances | 5.1% (top 0.6%) | p11 |
 | channels between partitions | at most 10 um | 9.94 um | t07 |
 | block outline | rectangle | 608.69 x 336.96 um | t07 |
-| insertion delay, skew | 350/590 ps, 80/100 ps | not built yet | |
+| partition insertion delay, skew (routed, SS) | at most 350 ps, 80 ps | 205 ps, 14 ps | p12 |
+| partition routed slack | not negative | setup +41.8 ps (SS), hold +3.7 ps (FF) | p12, sign-off's slack check |
+| partition routing | no violation, M6 at most | 0 violations, nothing above M6 | p12, sign-off's routing check |
+| block insertion delay, skew | at most 590 ps, 100 ps | top tree not built yet | |
 | static IR drop at 1.25 x peak | 3% per rail | not run yet | |
 | sign-off | SIGNOFF PASS at both levels | not run yet | |
 
 ## Open items
 
-- Clock trees, routing, the GDS merge, the hand-off views built from a
-  routed database, and the full sign-off run at both levels.
+- The top's clock tree and routing, the block GDS, the hand-off views built
+  from the routed partition, and the full sign-off run at both levels.
+- The partition's insertion delay is 205 ps at SS, against the plan's
+  300 ps target (the cap is 350 ps); the top's tree must be balanced to it.
 - Power from the sustained run's peak window, the SRAM power setting, and
   static IR drop from the bump map.
 - The project's own scripts for insertion delay and skew, flat timing,
