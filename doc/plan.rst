@@ -994,7 +994,13 @@ the routed block's latency. The SRAM clock pins are hung on the register
 tree, not on a separate macro tree. Clock pin slew at the typical corner is
 at most 60 ps.
 
-Measured insertion and skew at each level: to be measured.
+The routed partition (run p12) has a tree of 390 LVT buffers over 11,041
+sinks. Its insertion delay at the flops is 205 ps at SS (197 to 211 ps),
+150 ps at TT and 119 ps at FF, with 14, 12 and 11 ps of skew; the SRAMs'
+gated clocks arrive about 9 ps ahead of the flops' mean. That is under the
+300 ps planned, so the top's tree to each partition pin has some 385 ps
+of the 590 ps cap. The top's insertion and the flat figures are to be
+measured.
 
 Power
 -----
