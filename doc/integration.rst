@@ -4,14 +4,14 @@ Othrys-PRC integration
 Othrys-PRC is delivered as one hardened block for the chip's core. It holds
 eight copies of one hardened partition and the spine that joins them, runs
 on one 0.7 V supply fed from the chip's bump array, and uses every metal
-layer up to M9, so nothing of the chip is routed over it. Its first
-estimated outline is 454 x 256 um (to be confirmed by the layout).
+layer up to M9, so nothing of the chip is routed over it. Its outline as
+placed is 608.69 x 336.96 um, with partitions of 142.56 x 142.56 um.
 
 Deliverables
 ------------
 
-Make writes every deliverable under ``build/``. The paths below are filled
-in by the flow.
+Make writes every deliverable under ``build/``. The table gives where each
+stands today.
 
 .. list-table::
    :header-rows: 1
@@ -21,30 +21,30 @@ in by the flow.
      - path
    * - block GDS
      - the block's layout with the partitions merged in
-     - to be confirmed
+     - not built yet (the partition's is ``build/partition/final.gds``)
    * - abstracts
      - LEF of the block, and of the partition for hierarchical checks
-     - to be confirmed
+     - ``build/partition/abstract/precoder_partition.lef`` (from the placed partition); the block's not built yet
    * - timing models
      - Liberty of the block, one for each corner (SS at 0.63 V and 100 C,
        TT, FF), each written with that corner alone
-     - to be confirmed
+     - ``build/partition/abstract/precoder_partition_{SS,TT,FF}.lib`` for the partition; the block's not built yet
    * - bump-to-rail map
      - each bump site over the block with its rail, VDD or VSS
-     - to be confirmed
+     - ``build/precoder/bumps.csv``, from ``scripts/bumps.py``
    * - IR report
      - static drop of each rail at peak power, with the bumps as feed
        points
-     - to be confirmed
+     - not run yet
    * - netlist
      - the final netlist with scan stitched, and the chains' order
-     - to be confirmed
+     - ``build/partition/final.v``; the top's ``build/precoder/5_detail_place.v`` (placed)
    * - SPEF
      - parasitics, one file for each corner
-     - to be confirmed
+     - ``build/partition/final.spef``; the top's not built yet
    * - SDC
      - one for each mode: functional, shift, BIST
-     - to be confirmed
+     - ``constraints/LEVEL/{func,shift,bist}.sdc``
 
 Clocks
 ------
