@@ -79,8 +79,9 @@ module ldl (
   endfunction
 
   // readiness of the factors in the shared stores, V in the working store
-  logic [27:0]        lower_ready;
-  logic [27:0]        product_ready;
+  // 32 bits, so that an index past 27 (a dummy term) reads zero
+  logic [31:0]        lower_ready;
+  logic [31:0]        product_ready;
   logic [7:1]         port_busy;
   logic [15:1]        port_held;
 
@@ -381,7 +382,7 @@ module ldl (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      product_ready <= 28'd0;
+      product_ready <= 32'd0;
     end else if (entry_final && !entry_pivot) begin
       product_ready[lower_index(row_5, column_5)] <= 1'b1;
     end
@@ -538,7 +539,7 @@ module ldl (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      lower_ready <= 28'd0;
+      lower_ready <= 32'd0;
     end else if (scale_valid_3 && !pivot_item_3) begin
       lower_ready[index_3] <= 1'b1;
     end

@@ -76,8 +76,8 @@ module solver (
 
   // shared
   logic               substituting;
-  logic signed [23:0] lower_re [28];
-  logic signed [23:0] lower_im [28];
+  logic signed [23:0] lower_re [32];
+  logic signed [23:0] lower_im [32];
   logic [4:0]         lower_read_index;
   logic signed [23:0] lower_read_re;
   logic signed [23:0] lower_read_im;
@@ -237,6 +237,12 @@ module solver (
 
     assign lower_re[e] = stored_re;
     assign lower_im[e] = stored_im;
+  end
+
+  // indices 28 to 31 read zero, so that every index reads a defined value
+  for (genvar e = 28; e < 32; e++) begin : g_lower_spare
+    assign lower_re[e] = 24'sd0;
+    assign lower_im[e] = 24'sd0;
   end
 
   assign lower_read_re = lower_re[lower_read_index];

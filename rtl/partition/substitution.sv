@@ -74,7 +74,8 @@ module substitution #(
   // reciprocals, loaded from the working store after L
   logic [16:0]        inverse [8];
   logic [4:0]         exponent [8];
-  logic [27:0]        lower_ready;
+  // 32 bits, so that an index past 27 (a dummy term) reads zero
+  logic [31:0]        lower_ready;
   logic               load_busy;
   logic               load_done;
   logic [5:0]         load_count;
@@ -210,7 +211,7 @@ module substitution #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      lower_ready <= 28'd0;
+      lower_ready <= 32'd0;
       load_done <= 1'b0;
     end else if (load_valid_2) begin
       if (load_index_2 < 6'd28) begin
