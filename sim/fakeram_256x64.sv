@@ -20,10 +20,18 @@ module fakeram_256x64 (
   // 0, in each instance whose path contains NAME, for the BIST tests
   initial begin
     string name;
+    string raw;
     string path;
     stuck = 1'b0;
     stuck_low = 1'b0;
-    path = $sformatf("%m");
+    raw = $sformatf("%m");
+    // a netlist's escaped names print with a backslash and a space
+    path = "";
+    for (int i = 0; i < raw.len(); i++) begin
+      if (raw[i] != "\\" && raw[i] != " ") begin
+        path = {path, raw.substr(i, i)};
+      end
+    end
     if ($value$plusargs("ram_stuck=%s", name)) begin
       for (int i = 0; i + name.len() <= path.len(); i++) begin
         if (path.substr(i, i + name.len() - 1) == name) begin
