@@ -28,3 +28,4 @@ c02,both,ci with mutants from a clean clone (1435 s),,,,,,
 p12a,partition,clock tree and repair (placement estimate; hold at FF),0.000,0.000,0.009,0.0997,not routed,12149
 p12b,partition,final (routed and extracted; hold at FF),0.000,0.000,0.007,0.0997,0,12149
 p12c,partition,sign-off of the routed partition (slack electrical clocks routing placement),0.000,0.000,0.004,,0,12149
+p13,partition,full sign-off (FAIL: rtl, gatesim, record),0.042,0.000,0.004,0,0,20323

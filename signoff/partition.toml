@@ -53,3 +53,9 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+[power]
+# the peak window of the sustained run: all eight partitions mapping while the DFT streams
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

@@ -71,3 +71,9 @@ output_ns = [0.0, 0.68]
 name = ["rst_n", "apb_presetn"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
+
+[power]
+# the peak window of the sustained run: all eight partitions mapping while the DFT streams
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
