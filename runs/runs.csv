@@ -29,3 +29,5 @@ p12a,partition,clock tree and repair (placement estimate; hold at FF),0.000,0.00
 p12b,partition,final (routed and extracted; hold at FF),0.000,0.000,0.007,0.0997,0,12149
 p12c,partition,sign-off of the routed partition (slack electrical clocks routing placement),0.000,0.000,0.004,,0,12149
 p13,partition,full sign-off (FAIL: rtl, gatesim, record),0.042,0.000,0.004,0,0,20323
+p14,partition,final (routed; RTL with defined solver reads),0.022,0.000,0.005,0,0,20323
+t08,precoder,detail_place on the p14 views,0.000,0.000,0.035,,not routed,
