@@ -13,7 +13,7 @@ placed eight times, and a spine top with 32 SRAMs, scan and memory BIST.
 
 ![Placed top: eight partitions facing the spine](doc/pictures/precoder_placed.png)
 
-The picture is the placed top of run t07 (placement density over the spine;
+The picture is the placed top of run t08 (placement density over the spine;
 the partitions are shown by their abstract).
 
 **The design is not signed off.** The partition has been taken through its
@@ -24,7 +24,7 @@ items.
 
 ## Targets and results
 
-Figures from commit 765a7d2 unless a row says otherwise. Placed
+Figures from commit 6497279 (runs p14 and t08) unless a row says otherwise. Placed
 timing is at SS with an ideal clock, before the clock tree.
 
 | target | specification | measured | run |
@@ -33,16 +33,16 @@ timing is at SS with an ideal clock, before the clock tree.
 | longest RBG | at most 5,000 cycles | 4,641 | bench `+test=workload` |
 | bench runs on RTL | all pass | 12 of 12 | `signoff run --only bench` |
 | mutants | 26 of 30, 14 of 20 in control | passed at both levels | `signoff run --only mutants` |
-| partition placed WNS, func and bist | slack not negative at sign-off | 0 (worst +17 ps), TNS 0 | p11 |
-| top placed WNS, func and bist | slack not negative at sign-off | 0 (worst +177 ps), TNS 0 | t07 |
-| partition cells (synthesis) | about 26,000 planned, at most 78,000 | 50,921 | p11 |
-| top cells (synthesis) | about 18,000 planned, at most 54,000 | 40,381 | t07 |
-| partition utilization at floorplan | 54% | 54.0% | p11 |
+| partition placed WNS, func and bist | slack not negative at sign-off | 0 (worst +38 ps), TNS 0 | p14 |
+| top placed WNS, func and bist | slack not negative at sign-off | 0 (worst +124 ps), TNS 0 | t08 |
+| partition cells (synthesis) | about 26,000 planned, at most 78,000 | 51,149 | p14 |
+| top cells (synthesis) | about 18,000 planned, at most 54,000 | 40,441 | t08 |
+| partition utilization at floorplan | 54% | 53.8% | p14 |
 | SLVT share | at most 28% of instances | 5.1% (top 0.6%) | p11 |
-| channels between partitions | at most 10 um | 9.94 um | t07 |
-| block outline | rectangle | 608.69 x 336.96 um | t07 |
+| channels between partitions | at most 10 um | 9.83 um | t08 |
+| block outline | rectangle | 608.80 x 337.50 um | t08 |
 | partition insertion delay, skew (routed, SS) | at most 350 ps, 80 ps | 205 ps, 14 ps | p12 |
-| partition routed slack | not negative | setup +41.8 ps (SS), hold +3.7 ps (FF) | p12, sign-off's slack check |
+| partition routed slack | not negative | setup +22.0 ps (SS), hold +4.7 ps (FF) | p14 |
 | partition routing | no violation, M6 at most | 0 violations, nothing above M6 | p12, sign-off's routing check |
 | block insertion delay, skew | at most 590 ps, 100 ps | top tree not built yet | |
 | static IR drop at 1.25 x peak | 3% per rail | not run yet | |
