@@ -17,34 +17,46 @@ module fakeram_256x64 (
   logic        stuck_low;
 
   // +ram_stuck=NAME holds bit 0 of every word at 1, and +ram_stuck0=NAME at
-  // 0, in each instance whose path contains NAME, for the BIST tests
+  // 0, in each instance whose path holds the dot-separated parts of NAME in
+  // order, for the BIST tests. The parts are matched anywhere in a level's
+  // name, since a netlist may rename or escape the levels.
+  function automatic bit path_holds(string path, string name);
+    int from;
+    int part_start;
+    from = 0;
+    part_start = 0;
+    for (int i = 0; i <= name.len(); i++) begin
+      if (i == name.len() || name[i] == ".") begin
+        string part;
+        bit found;
+        part = name.substr(part_start, i - 1);
+        found = 1'b0;
+        for (int j = from; j + part.len() <= path.len() && !found; j++) begin
+          if (path.substr(j, j + part.len() - 1) == part) begin
+            found = 1'b1;
+            from = j + part.len();
+          end
+        end
+        if (!found) begin
+          return 1'b0;
+        end
+        part_start = i + 1;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   initial begin
     string name;
-    string raw;
     string path;
     stuck = 1'b0;
     stuck_low = 1'b0;
-    raw = $sformatf("%m");
-    // a netlist's escaped names print with a backslash and a space
-    path = "";
-    for (int i = 0; i < raw.len(); i++) begin
-      if (raw[i] != "\\" && raw[i] != " ") begin
-        path = {path, raw.substr(i, i)};
-      end
-    end
+    path = $sformatf("%m");
     if ($value$plusargs("ram_stuck=%s", name)) begin
-      for (int i = 0; i + name.len() <= path.len(); i++) begin
-        if (path.substr(i, i + name.len() - 1) == name) begin
-          stuck = 1'b1;
-        end
-      end
+      stuck = path_holds(path, name);
     end
     if ($value$plusargs("ram_stuck0=%s", name)) begin
-      for (int i = 0; i + name.len() <= path.len(); i++) begin
-        if (path.substr(i, i + name.len() - 1) == name) begin
-          stuck_low = 1'b1;
-        end
-      end
+      stuck_low = path_holds(path, name);
     end
   end
 
