@@ -31,3 +31,4 @@ p12c,partition,sign-off of the routed partition (slack electrical clocks routing
 p13,partition,full sign-off (FAIL: rtl, gatesim, record),0.042,0.000,0.004,0,0,20323
 p14,partition,final (routed; RTL with defined solver reads),0.022,0.000,0.005,0,0,20323
 t08,precoder,detail_place on the p14 views,0.000,0.000,0.035,,not routed,
+p15,partition,full sign-off (FAIL: rtl; gatesim name match fixed after),0.022,0.000,0.005,0,0,20323

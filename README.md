@@ -45,8 +45,10 @@ timing is at SS with an ideal clock, before the clock tree.
 | partition routed slack | not negative | setup +22.0 ps (SS), hold +4.7 ps (FF) | p14 |
 | partition routing | no violation, M6 at most | 0 violations, nothing above M6 | p12, sign-off's routing check |
 | block insertion delay, skew | at most 590 ps, 100 ps | top tree not built yet | |
-| static IR drop at 1.25 x peak | 3% per rail | not run yet | |
-| sign-off | SIGNOFF PASS at both levels | not run yet | |
+| block static IR drop at 1.25 x peak | 3% per rail | not run yet | |
+| partition sign-off | SIGNOFF PASS | FAIL: rtl (197 solver registers) and gatesim (stuck-bit name, fixed since); 23 other checks pass | p15 |
+| partition static IR drop at peak | 0.6% share of the 2.4% | 0.25% (whole workload, SRAM power not yet set) | p13 |
+| top sign-off | SIGNOFF PASS | not run yet | |
 
 ## Open items
 
@@ -58,7 +60,11 @@ timing is at SS with an ideal clock, before the clock tree.
   static IR drop from the bump map.
 - The project's own scripts for insertion delay and skew, flat timing,
   the scan shift simulation and the four-state check after reset.
-- Coverage, and RTL freeze.
+- The partition's rtl check: 197 registers of the solver have another next
+  state in the sign-off tool's reading of the RTL than in the netlist,
+  while the equivalence tool proves the netlist equal to the RTL (run p15).
+- Coverage is 97.9% of lines and 95.3% of branches at the partition (p13);
+  CI does not run it yet, and the RTL is not frozen.
 - The cell counts are about twice the plan's estimates at both levels.
 - Known surviving mutants and other weaknesses: doc/plan.rst, Verification.
 
