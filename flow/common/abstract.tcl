@@ -3,7 +3,7 @@ flow_setup
 
 # one corner a session: with several loaded, every view takes the slow corner's clock to output
 set corner $::env(CORNER)
-load_stage 5_detail_place $corner
+load_stage $abstract_stage $corner
 
 # the views leave the port drivers to the level above, which times its own
 set source [open $sdc_dir/$flow_mode.sdc]
@@ -14,10 +14,13 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $sink
+
+# the routed block is timed through its own tree and extracted wires
+set ::clock_tree_built 1
 read_strict_sdc $abstract_sdc
 foreach port $test_controls { unset_case_analysis [get_ports $port] }
-source $kit/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
 
 write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$corner.lib
 if {$corner eq "SS"} {

@@ -33,10 +33,12 @@ if {[llength $macros] != 4} { fail "expected four SRAMs, found [llength $macros]
 
 # core outline
 # taps grow with the core, so a trial outline measures their share before the real one is made
-proc make_core {core_area} {
+proc core_for_area {core_area} {
     set side [expr {sqrt($core_area / $::aspect_ratio)}]
-    set width [snap [expr {$side * $::aspect_ratio}] $::site_width ceil]
-    set height [snap $side [expr {2 * $::row_height}] ceil]
+    list [snap [expr {$side * $::aspect_ratio}] $::site_width ceil] [snap $side [expr {2 * $::row_height}] ceil]
+}
+
+proc make_core {width height} {
     set llx $::core_margin
     set lly $::core_margin
     initialize_floorplan -site $::site \
@@ -81,23 +83,45 @@ proc insert_taps {} {
 }
 
 set fixed_area [expr {$cell_area + $macro_area}]
-make_core [expr {$fixed_area / $utilization}]
-place_srams
-insert_taps
+if {[llength $core_size]} {
+    make_core {*}$core_size
+    place_srams
+    insert_taps
+} else {
+    make_core {*}[core_for_area [expr {$fixed_area / $utilization}]]
+    place_srams
+    insert_taps
 
-# trial taps out, real outline in
+    # trial taps out, real outline in
+    set tap_area 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $tap_master} {
+            set tap_area [expr {$tap_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+            odb::dbInst_destroy $inst
+        }
+    }
+    set core [$block getCoreArea]
+    set tap_share [expr {$tap_area / ([microns [$core dx]] * [microns [$core dy]])}]
+    make_core {*}[core_for_area [expr {$fixed_area / ($utilization - $tap_share)}]]
+    place_srams
+    insert_taps
+}
+
+# the frozen outline must still hold the netlist near the target
 set tap_area 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tap_master} {
         set tap_area [expr {$tap_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
-        odb::dbInst_destroy $inst
     }
 }
 set core [$block getCoreArea]
-set tap_share [expr {$tap_area / ([microns [$core dx]] * [microns [$core dy]])}]
-make_core [expr {$fixed_area / ($utilization - $tap_share)}]
-place_srams
-insert_taps
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set tap_share [expr {$tap_area / $core_area}]
+set filled [expr {($fixed_area + $tap_area) / $core_area}]
+if {abs($filled - $utilization) > $utilization_tolerance} {
+    fail [format "the core of %.3f x %.3f um is %.1f%% full, not within %.0f points of %.0f%%" \
+        [microns [$core dx]] [microns [$core dy]] [expr {100 * $filled}] [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}]]
+}
 puts [format "floorplan: cells %.1f um2, srams %.1f um2, taps %.2f%% of the core" $cell_area $macro_area [expr {100 * $tap_share}]]
 
 # pins

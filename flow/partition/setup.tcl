@@ -19,6 +19,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL}
 
 # floorplan
 set utilization 0.54
+set utilization_tolerance 0.02
+# core width and height in um, frozen with the RTL so that the top's outline and bump map hold;
+# empty, the core is sized from the netlist to the utilization
+set core_size {140.508 140.94}
 set aspect_ratio 1.0
 set core_margin 1.08
 set macro_master fakeram_256x64
@@ -94,4 +98,5 @@ set route_adjustment 0.25
 set fill_cells [concat {*}[lmap vt $vts { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # final
+set abstract_stage 8_final
 set extraction_rules $kit/rcx_patterns.rules
