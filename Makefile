@@ -5,6 +5,7 @@ TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
 include tools/tools.mk
 include flow/precoder/precoder.mk
+-include scripts/sim_checks.mk scripts/layout_checks.mk scripts/timing_checks.mk
 
 .PHONY: all ci ci-checks partition precoder partition-equiv check-floorplan signoff-lock
 all: partition precoder
@@ -21,6 +22,8 @@ partition_SCAN_OUTPUTS := scan_out
 # 40 to 60 ps to placement at no margin (runs p09 and p10)
 $(BUILD)/partition/synth/precoder_partition.v: SYNTH_MARGIN = 0.05
 partition_GOALS := partition-abstract
+# the views are written from the routed and extracted partition
+partition_ABSTRACT_STAGE := 8_final
 
 # synthesis, for any level
 # the RTL is copied beside the netlist, so that the equivalence check reads the text that was built
@@ -75,13 +78,13 @@ $(BUILD)/$(1)/reports/timing_%.txt: $(BUILD)/$(1)/5_detail_place.odb flow/common
 	MODE=$$* $$(call run_stage,$(1),$$(basename $$@),flow/common/timing.tcl)
 $(1)-abstract: $(BUILD)/$(1)/abstract/$($(1)_TOP).lef $(foreach corner,SS FF TT,$(BUILD)/$(1)/abstract/$($(1)_TOP)_$(corner).lib)
 $(BUILD)/$(1)/abstract/$($(1)_TOP).lef: $(BUILD)/$(1)/abstract/$($(1)_TOP)_SS.lib
-$(BUILD)/$(1)/abstract/$($(1)_TOP)_%.lib: $(BUILD)/$(1)/5_detail_place.odb flow/common/abstract.tcl $(call flow_files,$(1))
+$(BUILD)/$(1)/abstract/$($(1)_TOP)_%.lib: $(BUILD)/$(1)/$(or $($(1)_ABSTRACT_STAGE),5_detail_place).odb flow/common/abstract.tcl $(call flow_files,$(1))
 	mkdir -p $$(@D)
 	CORNER=$$* $$(call run_stage,$(1),$$(basename $$@),flow/common/abstract.tcl)
 endef
 
 # routing stages, for the levels that are routed
-ROUTE_LEVELS := partition
+ROUTE_LEVELS += partition
 ROUTE_STAGES := 6_clock 7_route 8_final
 script_6_clock := clock
 script_7_route := route
@@ -103,7 +106,7 @@ $(1)-final: $(addprefix $(BUILD)/$(1)/final.,def v gds) $(1)-picture
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/8_final.odb ;
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/common/merge_gds.py $($(1)_LAYOUT_GDS)
 	cd $$(@D) && $(TIME) -o final_gds.time klayout -zz -rd design=$($(1)_TOP) -rd def_file=final.def \
-		-rd lyt=$(KIT)/KLayout/asap7.lyt -rd lefs="$($(1)_LAYOUT_LEFS)" -rd gds="$($(1)_LAYOUT_GDS)" \
+		-rd lyt=$(KIT)/KLayout/asap7.lyt -rd lefs="$(abspath $($(1)_LAYOUT_LEFS))" -rd gds="$(abspath $($(1)_LAYOUT_GDS))" \
 		-rd out=final.gds -r $(CURDIR)/flow/common/merge_gds.py > final_gds.log 2>&1
 $(1)-picture: $(BUILD)/$(1)/reports/final.png
 $(BUILD)/$(1)/reports/final.png: $(BUILD)/$(1)/final.def flow/common/final_picture.tcl
@@ -138,16 +141,30 @@ define signoff_rules
 $(1)-early: $(early_def_$(1))
 	$(call signoff_run,$(1),$(1).early) --early $(early_def_$(1))
 $(1)-start:
-	$(call signoff_run,$(1),$(1).start) --only lock,design,bench
+	$(call signoff_run,$(1),$(1).start) --only lock,design,bench,coverage
 $(1)-mutants:
 	$(call signoff_run,$(1),$(1).mutants) --only mutants
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
-# the routed partition: timing, clocks and the layout checks, ahead of the decks and power
-.PHONY: partition-routed
+# a routed level: timing, clocks and the layout checks, ahead of the decks and power
+.PHONY: partition-routed precoder-routed
 partition-routed: $(BUILD)/partition/final.def $(BUILD)/partition/final.gds
 	$(call signoff_run,partition,partition.route) --only slack,electrical,clocks,routing,placement
+precoder-routed: $(BUILD)/precoder/final.def $(BUILD)/precoder/final.gds
+	$(call signoff_run,precoder,precoder.route) --only slack,electrical,clocks,routing,placement
+
+# full sign-off: both levels to GDS, the sign-off tool at the partition and then at the top,
+# whose levels check reads the partition's run, and the project's own checks
+.PHONY: signoff signoff-partition signoff-precoder own-checks
+signoff: signoff-precoder own-checks
+signoff-partition: partition-final partition-abstract
+	$(call signoff_run,partition,partition)
+signoff-precoder: signoff-partition precoder-final
+	$(call signoff_run,precoder,precoder)
+own-checks: partition-final precoder-final
+	$(MAKE) -k partition-figures precoder-figures partition-scan-flush precoder-scan-flush \
+		partition-four-state precoder-four-state flat-timing
 
 # continuous integration
 CI_JOBS ?= 3

@@ -15,8 +15,9 @@ estimate_parasitics -placement
 foreach corner $timing_corners {
     set figures [clock_tree_figures $clock $corner]
     lassign [dict get $figures flops] count low mean high
-    lassign [dict get $figures srams] count earliest mean latest
     if {$high > $clock_latency_limit} { fail [format "clock latency reaches %.1f ps at %s" $high $corner] }
+    if {![dict exists $figures srams]} continue
+    lassign [dict get $figures srams] count earliest mean latest
     if {$earliest < $high - $clock_skew_limit || $latest > $low + $clock_skew_limit} {
         fail [format "SRAMs clocked at %.1f to %.1f ps at %s, off the flops' %.1f to %.1f ps" $earliest $latest $corner $low $high]
     }
@@ -26,8 +27,8 @@ foreach corner $timing_corners {
 read_tree_constraints $flow_mode
 
 # a pin's uncertainty replaces the clock's, at the SRAMs alone
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "is_memory"] -filter "is_register_clock"]
-set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
+set sram_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "is_memory"] -filter "is_register_clock"]
+if {[llength $sram_clock_pins]} { set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins }
 
 # timing repair
 estimate_parasitics -placement

@@ -24,8 +24,12 @@ for cell in layout.each_cell():
     if cell.name in masters:
         cell.clear()
 
+# a hardened block's stream holds the library cells again, so a later stream's cell replaces
+# an earlier one of the same name rather than adding its shapes twice
+stream_options = pya.LoadLayoutOptions()
+stream_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for name in gds.split():
-    layout.read(name)
+    layout.read(name, stream_options)
 
 # only the cells under the design's own go out
 stream = pya.Layout()

@@ -5,6 +5,7 @@ proc flow_setup {} {
     set ::test_controls {test_mode scan_en}
     set ::wire_rc_layer_clock M5
     set ::scan_outputs {}
+    set ::block_masters {}
     array set ::block_libs {SS {} FF {} TT {}}
     uplevel #0 [list source flow/$::level/setup.tcl]
     file mkdir $::build $::build/reports
@@ -228,13 +229,16 @@ proc clock_latencies {clock corner} {
     return $found
 }
 
-# count, least, mean and greatest latency of the flops and of the SRAMs at one corner, clock gates left out
+# count, least, mean and greatest latency of the flops, the SRAMs and the hardened blocks' clock pins
+# at one corner, clock gates left out
 proc clock_tree_figures {clock corner} {
-    set groups {flops {} srams {}}
+    set groups {flops {} srams {} blocks {}}
     dict for {name latency} [clock_latencies $clock $corner] {
         set cell [get_cells -of_objects [get_pins $name]]
         if {[get_property $cell is_memory]} {
             dict lappend groups srams $latency
+        } elseif {[get_property $cell ref_name] in $::block_masters} {
+            dict lappend groups blocks $latency
         } elseif {![string match ICG* [get_property $cell ref_name]]} {
             dict lappend groups flops $latency
         }

@@ -11,6 +11,16 @@ global_route -congestion_report_file $build/reports/7_route_congestion.rpt -verb
 estimate_parasitics -global_routing
 report_corner_timing $build/reports/7_route_global.txt $timing_corners
 
+# repair on the routed estimate, since hold at FF reads a few ps worse than after the tree
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_repair_margin
+repair_timing -hold -hold_margin $hold_repair_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build/reports/7_route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_corner_timing $build/reports/7_route_repaired.txt $timing_corners
+
 # antennas
 set antennas [check_antennas -report_file $build/reports/7_route_antennas.txt]
 if {$antennas} { fail "$antennas nets break the antenna rules after global route" }

@@ -69,15 +69,17 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # bump map
-# made for this outline; it gives the M9 rail centres on the die, and both nets repeat at the same pitch
-set bump_map $build/bumps.csv
-exec python3 scripts/bumps.py --die [format %.3f $die_width] [format %.3f $die_height] --margin $edge_margin --out $bump_map
+# committed beside the flow for the chip's integration, so it must have been made for this outline
+set bump_map flow/precoder/bumps.csv
 set map [open $bump_map]
 set rails {}
 while {[gets $map line] >= 0} {
     if {[string match #* $line] || [string match kind,* $line]} continue
     lassign [split $line ,] kind name net layer x y width pitch
     if {$kind eq "rail"} { dict set rails $net [list layer $layer x $x width $width pitch $pitch] }
+    if {$kind eq "die" && (abs($x - $die_width) > 0.001 || abs($y - $die_height) > 0.001)} {
+        fail [format "%s was made for a die of %s x %s um, not %.3f x %.3f um: run make bumps" $bump_map $x $y $die_width $die_height]
+    }
 }
 close $map
 set rail_layer [dict get $rails $power_net layer]
@@ -112,8 +114,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# the partitions' M6 straps are met by the M7 straps that pass over them
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master
+# the partitions' M6 straps are met by the M7 straps that pass over them; the halo keeps the
+# spine's M6 straps clear of the partitions' M6 pins at their edges
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master -halo $partition_grid_halo
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 pdngen
 

@@ -15,10 +15,15 @@ precoder_VIEWS := $(BUILD)/partition/abstract
 precoder_MACRO_LIBS = $(precoder_VIEWS)/precoder_partition_SS.lib
 precoder_LAYOUT_VIEWS = $(precoder_VIEWS)/precoder_partition.lef $(foreach corner,SS FF TT,$(precoder_VIEWS)/precoder_partition_$(corner).lib)
 precoder_GOALS := precoder-picture precoder-congestion
-precoder_FLOW_INPUTS := scripts/bumps.py
+precoder_FLOW_INPUTS := flow/precoder/bumps.csv
 
 # the top keeps asynchronous resets in its synchronizers and the TAP, and the TAP's falling-edge TDO flop
 $(BUILD)/precoder/synth/precoder.v: SYNTH_DONT_USE := $(filter-out DFFASRHQNx1_* DFFL*,$(SYNTH_DONT_USE))
+
+# routed, and streamed with the partition's own layout in place of its abstract
+ROUTE_LEVELS += precoder
+precoder_LAYOUT_LEFS = $(partition_LAYOUT_LEFS) $(precoder_VIEWS)/precoder_partition.lef
+precoder_LAYOUT_GDS = $(partition_LAYOUT_GDS) $(BUILD)/partition/final.gds
 
 .PHONY: precoder-picture precoder-congestion
 
@@ -31,3 +36,11 @@ $(BUILD)/precoder/reports/5_detail_place.png: $(BUILD)/precoder/5_detail_place.o
 precoder-congestion: $(BUILD)/precoder/reports/congestion.txt
 $(BUILD)/precoder/reports/congestion.txt: $(BUILD)/precoder/5_detail_place.odb flow/precoder/congestion.tcl
 	LEVEL=precoder FLOW_BUILD=$(BUILD) $(TIME) -o $(@:.txt=.time) $(PNR_RUN) $(PNR_LOG) $(@:.txt=.log) flow/precoder/congestion.tcl > /dev/null
+
+# bump map and the sign-off feed points, made for the block's outline
+PRECODER_DIE := 608.796 337.500
+PRECODER_MARGIN := 4.32
+.PHONY: bumps
+bumps:
+	python3 scripts/bumps.py --die $(PRECODER_DIE) --margin $(PRECODER_MARGIN) \
+		--out flow/precoder/bumps.csv --sources signoff/precoder.sources.toml

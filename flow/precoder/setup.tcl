@@ -54,6 +54,7 @@ set strap_m7 {width 0.544 spacing 2.156 pitch 5.4 offset 1.2}
 set strap_m8 {width 1.6 spacing 1.525 pitch 6.25 offset 2.0}
 set cut_pitch_m6_m7 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
+set partition_grid_halo 1.08
 
 # scan
 set scan_swaps {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
@@ -81,14 +82,22 @@ set max_fanout 24
 # placed timing repair, in ps
 set setup_repair_margin 10
 
-# clock tree
-set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set cts_root_buffer BUFx24_ASAP7_75t_L
-set cts_max_skew 30
-set cts_sink_cluster_size 20
-set cts_sink_cluster_diameter 40
+# clock tree, in ps
+# the partitions' clock pins carry their own tree's delay, which the builder balances the spine's flops against;
+# repair runs at all three corners together, since setup binds at SS and hold at FF
+set timing_corners {SS TT FF}
+set block_masters [list $partition_master]
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_skew_limit 100
+set clock_latency_limit 590
+set hold_repair_margin 20
 
-# repair after the tree, and ECOs
-set setup_margin 0.0
-set hold_margin 0.0
-set hold_buffer BUFx2_ASAP7_75t_L
+# routing
+# the route keeps to signal_layers, under the M8 and M9 grid
+set route_threads 8
+set route_adjustment 0.25
+set fill_cells [concat {*}[lmap vt $vts { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+
+# final
+set extraction_rules $kit/rcx_patterns.rules
