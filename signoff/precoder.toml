@@ -1,4 +1,4 @@
-include = "signoff/precoder.limits.toml"
+include = ["signoff/precoder.limits.toml", "signoff/precoder.sources.toml"]
 design = "designs/precoder.json"
 
 [files]
