@@ -104,10 +104,14 @@ module merge_egress (
       data_valid <= 1'b0;
       merge_valid <= 1'b0;
       status_rbg_done <= 1'b0;
+      status_rbg_cycles <= 16'd0;
     end else begin
       data_valid <= ram_ce;
       merge_valid <= data_valid && data_tag[1:0] == 2'd3;
       status_rbg_done <= data_valid && data_last;
+      if (data_valid && data_last) begin
+        status_rbg_cycles <= cycles;
+      end
     end
   end
 
@@ -124,9 +128,6 @@ module merge_egress (
       merge_user <= data_tag[7:5];
       merge_row <= data_tag[4:2];
       merge_rbg <= rbg;
-    end
-    if (data_valid && data_last) begin
-      status_rbg_cycles <= cycles;
     end
   end
 
