@@ -87,9 +87,11 @@ module substitution #(
 
   // Z of each slot in flight, replaced by Y entry by entry in the shared store;
   // the parity tells this group's entries from stale ones of the group before
-  logic               vector_solved [GROUP][8];
-  logic               vector_parity [GROUP][8];
-  logic               vector_final [GROUP][8];
+  // the entries are packed [7:0], so that bit i is entry i for every reader; as an
+  // unpacked [8] one reader puts entry i at bit 7 - i and the flops pair up crosswise
+  logic [7:0]         vector_solved [GROUP];
+  logic [7:0]         vector_parity [GROUP];
+  logic [7:0]         vector_final [GROUP];
 
   logic [5:1]         port_busy;
   logic [4:0]         slot_count;
