@@ -34,3 +34,6 @@ PNR_LOG = -log
 SIM := poppy
 EQUIV := eqcheck
 EQUIV_RUN = THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" tools/equiv.sh
+
+# timer settings for sessions that link netlists alone, such as the flat timing run
+TIMER_SETTINGS := tools/timer.tcl
