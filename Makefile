@@ -5,7 +5,7 @@ TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
 include tools/tools.mk
 include flow/precoder/precoder.mk
--include scripts/sim_checks.mk scripts/layout_checks.mk scripts/timing_checks.mk
+include scripts/sim_checks.mk scripts/layout_checks.mk scripts/timing_checks.mk
 
 .PHONY: all ci ci-checks partition precoder partition-equiv check-floorplan signoff-lock
 all: partition precoder
@@ -159,9 +159,9 @@ precoder-routed: $(BUILD)/precoder/final.def $(BUILD)/precoder/final.gds
 .PHONY: signoff signoff-partition signoff-precoder own-checks
 signoff: signoff-precoder own-checks
 signoff-partition: partition-final partition-abstract
-	$(call signoff_run,partition,partition)
+	$(call signoff_run,partition,partition) --record
 signoff-precoder: signoff-partition precoder-final
-	$(call signoff_run,precoder,precoder)
+	$(call signoff_run,precoder,precoder) --record
 own-checks: partition-final precoder-final
 	$(MAKE) -k partition-figures precoder-figures partition-scan-flush precoder-scan-flush \
 		partition-four-state precoder-four-state flat-timing

@@ -21,7 +21,7 @@
     "top": "precoder_tb",
     "files": [
       "rtl/top/*.sv",
-      "tb/*.sv"
+      "tb/precoder_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -43,7 +43,7 @@
   "bench": {
     "top": "precoder_tb",
     "files": [
-      "tb/*.sv"
+      "tb/precoder_tb.sv"
     ],
     "inc": [],
     "data": [
