@@ -80,7 +80,7 @@ $(1)-abstract: $(BUILD)/$(1)/abstract/$($(1)_TOP).lef $(foreach corner,SS FF TT,
 $(BUILD)/$(1)/abstract/$($(1)_TOP).lef: $(BUILD)/$(1)/abstract/$($(1)_TOP)_SS.lib
 $(BUILD)/$(1)/abstract/$($(1)_TOP)_%.lib: $(BUILD)/$(1)/$(or $($(1)_ABSTRACT_STAGE),5_detail_place).odb flow/common/abstract.tcl $(call flow_files,$(1))
 	mkdir -p $$(@D)
-	CORNER=$$* $$(call run_stage,$(1),$$(basename $$@),flow/common/abstract.tcl)
+	CORNER=$$* STAGE=$(or $($(1)_ABSTRACT_STAGE),5_detail_place) $$(call run_stage,$(1),$$(basename $$@),flow/common/abstract.tcl)
 endef
 
 # routing stages, for the levels that are routed

@@ -3,7 +3,7 @@ flow_setup
 
 # one corner a session: with several loaded, every view takes the slow corner's clock to output
 set corner $::env(CORNER)
-load_stage $abstract_stage $corner
+load_stage $::env(STAGE) $corner
 
 # the views leave the port drivers to the level above, which times its own
 set source [open $sdc_dir/$flow_mode.sdc]

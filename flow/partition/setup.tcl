@@ -98,5 +98,4 @@ set route_adjustment 0.25
 set fill_cells [concat {*}[lmap vt $vts { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # final
-set abstract_stage 8_final
 set extraction_rules $kit/rcx_patterns.rules

@@ -44,3 +44,27 @@ PRECODER_MARGIN := 4.32
 bumps:
 	python3 scripts/bumps.py --die $(PRECODER_DIE) --margin $(PRECODER_MARGIN) \
 		--out flow/precoder/bumps.csv --sources signoff/precoder.sources.toml
+
+# the block's own views, from the routed and extracted top
+precoder_ABSTRACT_STAGE := 8_final
+
+# hand-off to the chip: block GDS, abstracts and timing views of both levels, netlists, SPEF,
+# constraints by mode, the bump map and the top's IR report from its sign-off run
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: precoder-final precoder-abstract partition-abstract
+	test -d $(BUILD)/signoff/precoder/ir || { echo "handoff: no IR report, run make signoff first"; exit 1; }
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/precoder $(HANDOFF)/partition $(HANDOFF)/constraints
+	cp $(BUILD)/precoder/final.gds $(HANDOFF)/precoder/precoder.gds
+	cp $(BUILD)/precoder/final.v $(HANDOFF)/precoder/precoder.v
+	cp $(BUILD)/precoder/final.spef $(HANDOFF)/precoder/precoder.spef
+	cp $(BUILD)/precoder/abstract/precoder.lef $(BUILD)/precoder/abstract/precoder_*.lib $(HANDOFF)/precoder/
+	cp $(BUILD)/partition/final.gds $(HANDOFF)/partition/precoder_partition.gds
+	cp $(BUILD)/partition/final.v $(HANDOFF)/partition/precoder_partition.v
+	cp $(BUILD)/partition/final.spef $(HANDOFF)/partition/precoder_partition.spef
+	cp $(BUILD)/partition/abstract/precoder_partition.lef $(BUILD)/partition/abstract/precoder_partition_*.lib $(HANDOFF)/partition/
+	cp constraints/precoder/*.sdc $(HANDOFF)/constraints/
+	cp flow/precoder/bumps.csv $(HANDOFF)/precoder/bumps.csv
+	cp -r $(BUILD)/signoff/precoder/ir $(HANDOFF)/precoder/ir
+	ls -R $(HANDOFF)
