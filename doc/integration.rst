@@ -4,47 +4,53 @@ Othrys-PRC integration
 Othrys-PRC is delivered as one hardened block for the chip's core. It holds
 eight copies of one hardened partition and the spine that joins them, runs
 on one 0.7 V supply fed from the chip's bump array, and uses every metal
-layer up to M9, so nothing of the chip is routed over it. Its outline as
-placed is 608.69 x 336.96 um, with partitions of 142.56 x 142.56 um.
+layer up to M9, so nothing of the chip is routed over it. Its outline is
+608.796 x 337.5 um, with partitions of 142.668 x 143.1 um.
 
 Deliverables
 ------------
 
-Make writes every deliverable under ``build/``. The table gives where each
-stands today.
+``make handoff`` gathers every deliverable under ``build/handoff/`` once
+``make signoff`` has run, which it needs for the IR report.
 
 .. list-table::
    :header-rows: 1
 
    * - deliverable
      - content
-     - path
+     - in ``build/handoff/``
    * - block GDS
-     - the block's layout with the partitions merged in
-     - not built yet (the partition's is ``build/partition/final.gds``)
+     - the block's layout with the partitions' layout merged in
+     - ``precoder/precoder.gds``
    * - abstracts
      - LEF of the block, and of the partition for hierarchical checks
-     - ``build/partition/abstract/precoder_partition.lef`` (from the placed partition); the block's not built yet
+     - ``precoder/precoder.lef``, ``partition/precoder_partition.lef``
    * - timing models
-     - Liberty of the block, one for each corner (SS at 0.63 V and 100 C,
-       TT, FF), each written with that corner alone
-     - ``build/partition/abstract/precoder_partition_{SS,TT,FF}.lib`` for the partition; the block's not built yet
+     - Liberty of the block and of the partition at SS (0.63 V, 100 C),
+       TT and FF, each written from the routed and extracted layout with
+       that corner alone and without the ports' driving cells
+     - ``precoder/precoder_{SS,TT,FF}.lib``,
+       ``partition/precoder_partition_{SS,TT,FF}.lib``
    * - bump-to-rail map
-     - each bump site over the block with its rail, VDD or VSS
-     - ``build/precoder/bumps.csv``, from ``scripts/bumps.py``
+     - each bump with its net and its feed points on the M9 rails
+     - ``precoder/bumps.csv`` (committed as ``flow/precoder/bumps.csv``)
    * - IR report
-     - static drop of each rail at peak power, with the bumps as feed
-       points
-     - not run yet
-   * - netlist
-     - the final netlist with scan stitched, and the chains' order
-     - ``build/partition/final.v``; the top's ``build/precoder/5_detail_place.v`` (placed)
+     - static drop of each rail at peak power, fed at the bumps, from the
+       top's sign-off run (voltage and current of every node and segment)
+     - ``precoder/ir/``
+   * - netlists
+     - the final netlists with scan stitched
+     - ``precoder/precoder.v``, ``partition/precoder_partition.v``
    * - SPEF
-     - parasitics, one file for each corner
-     - ``build/partition/final.spef``; the top's not built yet
+     - parasitics of each level, from one set of extraction rules
+     - ``precoder/precoder.spef``, ``partition/precoder_partition.spef``
    * - SDC
      - one for each mode: functional, shift, BIST
-     - ``constraints/LEVEL/{func,shift,bist}.sdc``
+     - ``constraints/{func,shift,bist}.sdc``
+
+The block's Liberty times the partitions through their own views, so paths
+inside a partition are not in it; the flat timing run of the plan's clock
+section covers them.
 
 Clocks
 ------
@@ -61,13 +67,13 @@ figures of the block.
      - measured
    * - insertion delay, ``clk`` pin to any flip-flop
      - 590 ps
-     - to be measured (about 500 ps planned)
+     - 426 ps at SS, 320 ps at TT, 261 ps at FF
    * - skew across the block
      - 100 ps
-     - to be measured
-   * - mean clock arrival at the port registers
+     - 39 ps at SS, 35 ps at TT, 33 ps at FF
+   * - spine flip-flops' insertion
      - 
-     - to be measured
+     - 409 to 426 ps at SS
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The chip's registers on these paths
@@ -115,8 +121,9 @@ the block's registers.
      - 
    * - ``scan_in``, ``scan_out``
      - ``clk`` (0 to 15), ``apb_pclk`` (16)
-     - south, middle
-     - to be confirmed
+     - north, middle
+     - 250 ps of 1.25 ns in func and BIST (2.0 ns of 10 ns for chain 16),
+       2.0 ns of 10 ns in shift
 
 Pin positions are given by the block abstract. The SRS and weight pins lie
 within the spine's 48 um at the middle of the west and east edges, on M4.
@@ -172,15 +179,15 @@ Power
 -----
 
 The block takes its supply from the chip's bump array at 50 um pitch, VDD
-and VSS alternating, about 45 bumps over the block. Static drop is within 3%
-of 0.7 V on each rail at 1.25 times the peak power. The peak is all eight
-partitions in mapping while the DFT streams. Peak power and the measured
-drop: to be measured.
+and VSS alternating, 72 bumps over the block (36 a rail), which the bump map
+places and assigns. Each bump must land on the two M9 rails of its net that
+its 16 um pad covers. Static drop must stay within 3% of 0.7 V on each rail
+at 1.25 times the peak power. The peak is all eight partitions in mapping
+while the DFT streams.
 
 Status
 ------
 
-The design is not signed off yet. No figure in these notes has been
-measured on a layout, and every value marked to be measured or to be
-confirmed will come from the first complete runs of synthesis, layout and
-sign-off at both levels.
+The block is not signed off. The README gives the state of each sign-off
+check, and ``signoff/pending`` lists every check that fails, with its
+figure.
