@@ -32,3 +32,8 @@ p13,partition,full sign-off (FAIL: rtl, gatesim, record),0.042,0.000,0.004,0,0,2
 p14,partition,final (routed; RTL with defined solver reads),0.022,0.000,0.005,0,0,20323
 t08,precoder,detail_place on the p14 views,0.000,0.000,0.035,,not routed,
 p15,partition,full sign-off (FAIL: rtl; gatesim name match fixed after),0.022,0.000,0.005,0,0,20323
+p16,partition,power and IR alone on the p14 layout (SRAM figures of the window),,,,,,
+p17,partition,final on the frozen RTL,0.036,0.000,0.009,0,0,20416
+p18,partition,full sign-off: SIGNOFF PASS,0.043,0.000,0.008,0,0,20416
+t09,precoder,final (routed),0.163,0.000,0.010,0,0,205469
+t10,precoder,flat timing of the routed block (all modes and corners),0.037,0.000,0.003,,,205469
