@@ -72,6 +72,56 @@ name = ["rst_n", "apb_presetn"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 
+# crossings
+# toggle handshakes and the BIST status, each through a two-flop sync_bit
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_config_link.acknowledge", "u_tap_controller.mbist_request", "u_bist_control.state", "u_bist_control.fail"]
+reason = "configuration request and acknowledge toggles, the BIST request into the core, and the BIST state and fail flags into the TAP domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_loading", "u_apb_regs.hold_floor", "u_apb_regs.hold_clear"]
+to = ["u_config_link.cfg_loading", "u_config_link.cfg_floor", "u_config_link.clear"]
+reason = "held by the APB side from the request toggle until the synchronized acknowledge returns; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_link.snap_*"]
+to = ["u_apb_regs.shadow_*"]
+reason = "the core's status snapshot, renewed only on a request and stable until the synchronized acknowledge, which enables the shadow registers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_link_reset.stage1", "u_link_reset.stage2", "u_port_reset.stage1", "u_port_reset.stage2"]
+reason = "the core reset's synchronizers, in the clk and apb_pclk domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+reason = "the APB reset's synchronizer"
+
+# the synchronizers assert their output at once, through the flops' clear, and release it on a clock
+# edge; the domains' flops take that reset synchronously, so only its assertion arrives unclocked
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+reason = "assertion passes through the synchronizers' asynchronous clear to the synchronous resets of their domains, and holds for at least two cycles of the domain's clock; release is synchronized"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+to = ["u_tap_controller.*"]
+reason = "IEEE 1149.1 TRST clears the TAP asynchronously; it is released with tap_tck low and TMS high, as the integration notes require, so no tck edge meets the release"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable bit above 23, and writes to reserved bits change nothing"
+
 [power]
 # the peak window of the sustained run: all eight partitions mapping while the DFT streams
 workload = "test=workload"
