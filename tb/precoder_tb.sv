@@ -71,7 +71,7 @@ module precoder_tb;
 
   // ports
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic         srs_valid = 1'b0;
   logic         srs_ready;
   logic [191:0] srs_data = '0;
@@ -85,7 +85,7 @@ module precoder_tb;
   logic [7:0]   weight_rbg;
   logic [2:0]   weight_row;
   logic         apb_pclk = 1'b0;
-  logic         apb_presetn = 1'b0;
+  logic         apb_presetn = 1'b1;
   logic         apb_psel = 1'b0;
   logic         apb_penable = 1'b0;
   logic         apb_pwrite = 1'b0;
@@ -95,7 +95,7 @@ module precoder_tb;
   logic         apb_pready;
   logic         apb_pslverr;
   logic         tap_tck = 1'b0;
-  logic         tap_trst_n = 1'b0;
+  logic         tap_trst_n = 1'b1;
   logic         tap_tms = 1'b1;
   logic         tap_tdi = 1'b0;
   logic         tap_tdo;
@@ -1038,7 +1038,10 @@ module precoder_tb;
   endtask
 
   // power-on: all three resets, then checks from the release on
+  // the resets start released and fall just after time 0, so that every asynchronous clear
+  // sees an edge before the first clock; a register that starts at random is then cleared at once
   task automatic power_on();
+    #0.1;
     rst_n = 1'b0;
     apb_presetn = 1'b0;
     tap_trst_n = 1'b0;
