@@ -99,10 +99,7 @@ proc clear_end {order} {
     lreplace $order $index $index $end
 }
 
-proc stitch {chain order} {
-    set buffer [port_buffer ${::scan_in_port}\[$chain\]]
-    [$buffer findITerm A] connect [port_net ${::scan_in_port}\[$chain\]]
-    set previous [output_net [$buffer findITerm Y] [$buffer getName]_Y]
+proc stitch_from {previous order} {
     foreach inst $order {
         set si [$inst findITerm SI]
         if {[$si getNet] ne "NULL"} { $si disconnect }
@@ -110,6 +107,28 @@ proc stitch {chain order} {
         set previous [output_net [$inst findITerm QN] [$inst getName]_QN]
     }
     return $previous
+}
+
+proc stitch {chain order} {
+    set buffer [port_buffer ${::scan_in_port}\[$chain\]]
+    [$buffer findITerm A] connect [port_net ${::scan_in_port}\[$chain\]]
+    stitch_from [output_net [$buffer findITerm Y] [$buffer getName]_Y] $order
+}
+
+# the clk chains' inputs reach their partitions from the RTL, through the buffers of placement
+proc fed_by_port {iterm name} {
+    set port_net [[$::block findBTerm $name] getNet]
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        if {$net eq $port_net} { return 1 }
+        set buffer ""
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} { set buffer [$driver getInst] }
+        }
+        if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} { return 0 }
+        set net [[$buffer findITerm A] getNet]
+    }
+    return 0
 }
 
 # partition chain lengths, where the partition flow has logged them
@@ -124,26 +143,29 @@ if {[file exists $partition_log]} {
 }
 
 # clk chains
-# the spine's clk flops are cut, west to east, into one share a chain; chain k runs from its input
-# through its share into chain k mod 2 of partition k/2, whose output leaves at the chain's output
+# the RTL feeds chain k mod 2 of partition k/2 from input k; the spine's clk flops are cut, west to
+# east, into one share a chain, which follows the partition's chain out to the chain's output
 set clk_flops [lsort -real -index 1 [dict get $flops clk]]
 set share [expr {[llength $clk_flops] / double($scan_clk_chains)}]
 set lengths {}
 for {set chain 0} {$chain < $scan_clk_chains} {incr chain} {
-    set members [lrange $clk_flops [expr {int(round($chain * $share))}] [expr {int(round(($chain + 1) * $share)) - 1}]]
-    set order [serpentine $members [port_x ${scan_in_port}\[$chain\]]]
-    set previous [stitch $chain $order]
-
     set partition [$block findInst u_partition_[expr {$chain / $partition_scan_chains}]]
     set inner [expr {$chain % $partition_scan_chains}]
     set partition_in [$partition findITerm ${scan_in_port}\[$inner\]]
-    if {[$partition_in getNet] ne "NULL"} { $partition_in disconnect }
-    $partition_in connect $previous
-    drive_port ${scan_out_port}\[$chain\] [output_net [$partition findITerm ${scan_out_port}\[$inner\]] [$partition getName]_scan_out_$inner]
+    if {![fed_by_port $partition_in ${scan_in_port}\[$chain\]]} {
+        fail "[$partition getName]/${scan_in_port}\[$inner\] is not fed by ${scan_in_port}\[$chain\]"
+    }
+    set partition_out [$partition findITerm ${scan_out_port}\[$inner\]]
+    set box [$partition_out getBBox]
+
+    set members [lrange $clk_flops [expr {int(round($chain * $share))}] [expr {int(round(($chain + 1) * $share)) - 1}]]
+    set order [clear_end [serpentine $members [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]]
+    set from [output_net $partition_out [$partition getName]_scan_out_$inner]
+    drive_port ${scan_out_port}\[$chain\] [stitch_from $from $order]
 
     set inside [expr {[dict exists $partition_lengths $inner] ? [dict get $partition_lengths $inner] : 0}]
     lappend lengths [expr {[llength $order] + $inside}]
-    puts "scan: chain $chain has [llength $order] spine flops, from [[lindex $order 0] getName] to [[lindex $order end] getName], then [$partition getName] chain $inner ($inside flops)"
+    puts "scan: chain $chain runs through [$partition getName] chain $inner ($inside flops), then [llength $order] spine flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]

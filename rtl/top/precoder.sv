@@ -159,6 +159,8 @@ module precoder (
   logic [7:0]   bist_done;
   logic [3:0]   bist_fail [0:7];
 
+  // clk chain k enters chain k mod 2 of partition k/2 straight from its input; the spine's
+  // share of each chain and the scan outputs are stitched in the layout
   assign scan_out = 17'd0;
 
   reset_sync u_core_reset (
@@ -796,7 +798,7 @@ module precoder (
     .bist_fail(bist_fail[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[1:0]),
     .scan_out()
   );
 
@@ -828,7 +830,7 @@ module precoder (
     .bist_fail(bist_fail[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[3:2]),
     .scan_out()
   );
 
@@ -860,7 +862,7 @@ module precoder (
     .bist_fail(bist_fail[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[5:4]),
     .scan_out()
   );
 
@@ -892,7 +894,7 @@ module precoder (
     .bist_fail(bist_fail[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[7:6]),
     .scan_out()
   );
 
@@ -924,7 +926,7 @@ module precoder (
     .bist_fail(bist_fail[4]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[9:8]),
     .scan_out()
   );
 
@@ -956,7 +958,7 @@ module precoder (
     .bist_fail(bist_fail[5]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[11:10]),
     .scan_out()
   );
 
@@ -988,7 +990,7 @@ module precoder (
     .bist_fail(bist_fail[6]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[13:12]),
     .scan_out()
   );
 
@@ -1020,7 +1022,7 @@ module precoder (
     .bist_fail(bist_fail[7]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[15:14]),
     .scan_out()
   );
 
