@@ -36,8 +36,9 @@ has a fix in the specification and a test or run that covers it.
        OR of both, and March C- fails on every SRAM.
      - serious
      - The project's own model, which overwrites.
-     - BIST on the final netlist of the partition and the block;
-       back-to-back RBGs through one channel buffer
+     - BIST on the final netlist of the partition and the block (the
+       sign-off tool's gate-level runs, p18 and t11); back-to-back RBGs
+       through one channel buffer
    * - 4
      - Configuration applied between RBGs finds no gap in a sustained
        carrier, or lands in the middle of an RBG.
@@ -72,7 +73,7 @@ has a fix in the specification and a test or run that covers it.
      - serious
      - One clock domain to a chain, and the ``tap_tck`` domain left out of
        scan.
-     - scan shift simulation; shift-mode timing
+     - scan shift simulation (``LEVEL-scan-flush``); shift-mode timing
    * - 9
      - BIST requested during traffic waits for ever or overwrites RBGs in
        flight.
@@ -86,8 +87,8 @@ has a fix in the specification and a test or run that covers it.
      - moderate
      - Every clock gate is open during reset, and TRST clears the TAP
        without a clock.
-     - four-state check after reset; core reset in mid-traffic; TRST
-       pulse with ``tap_tck`` stopped
+     - four-state check after reset (``LEVEL-four-state``); core reset in
+       mid-traffic; TRST pulse with ``tap_tck`` stopped
    * - 11
      - The SRAM power setting was undefined, and idle RAMs whose clock ran
        added about 36 mW.
@@ -95,7 +96,8 @@ has a fix in the specification and a test or run that covers it.
      - Each SRAM's clock is gated by its chip enable, and the setting adds
        ``max(0, 2.5 mW - P)`` for each active SRAM, ``P`` being its figure
        in the power report.
-     - power run
+     - power runs p16 and p18, with each SRAM's figure in the plan's SRAM
+       power section
    * - 12
      - A BIST request in the middle of an RBG hangs the block, because the
        open RBG never completes.

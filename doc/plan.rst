@@ -1016,26 +1016,27 @@ root buffer stands in the middle of the spine directly below it, and the
 next levels split west and east (x = 277 and 355 um, then 189 and 447 um)
 before the leaves. No tap for each column is placed by hand. The tree has
 353 buffers and reaches the partition pins at 220 to 232 ps and the spine's
-flops at 409 to 426 ps at SS (run t09).
+flops at 409 to 426 ps at SS (run t09; the final layout of t11 differs by a
+few ps).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, flat routed design (run t10)
+   * - figure, flat routed design (run t10, on the layout of t11)
      - limit
      - SS
      - TT
      - FF
    * - ``clk`` pin to any flip-flop
      - 590 ps
-     - 426.2 ps
-     - 320.4 ps
-     - 260.8 ps
+     - 432.3 ps
+     - 328.1 ps
+     - 269.1 ps
    * - partition ``clk`` pin to its flip-flops, worst partition
      - 350 ps
-     - 198.9 ps
-     - 149.3 ps
-     - 121.3 ps
+     - 196.9 ps
+     - 148.5 ps
+     - 121.2 ps
    * - skew within a partition, worst partition
      - 80 ps
      - 27.0 ps
@@ -1043,9 +1044,9 @@ flops at 409 to 426 ps at SS (run t09).
      - 19.3 ps
    * - skew across the hierarchy
      - 100 ps
-     - 38.8 ps
-     - 35.2 ps
-     - 33.2 ps
+     - 34.2 ps
+     - 30.7 ps
+     - 28.3 ps
 
 The figures are the same in the three modes, since the modes change no
 clock path.
@@ -1386,7 +1387,8 @@ Weaknesses known
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 2a8e7ac, whose last change packs the
-substitution's slot status vectors. Every later change to ``rtl/`` is an
+The RTL is frozen at commit 1ba420a. The last changes before it pack the
+substitution's slot status vectors (run p17) and feed the partitions' scan
+inputs from the top's scan inputs in the RTL (run t11). Every later change to ``rtl/`` is an
 ECO with a patch of its own. From the freeze on, CI also runs the sign-off
 tool's coverage check at both levels.

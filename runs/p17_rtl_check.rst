@@ -24,7 +24,7 @@ random runs; 833 registers left to the random runs, against 835).
 
 The four-state check after reset also found ``status_rbg_cycles`` unknown
 from reset until the first RBG had left; it is now cleared by the reset.
-With both changes the RTL is frozen (commit 2a8e7ac), and the partition and
+With both changes the partition's RTL is final (commit 2a8e7ac), and the partition and
 the top were rebuilt from synthesis to GDS.
 
 .. list-table::
