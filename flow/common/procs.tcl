@@ -6,6 +6,7 @@ proc flow_setup {} {
     set ::wire_rc_layer_clock M5
     set ::scan_outputs {}
     set ::block_masters {}
+    set ::route_slew_margin ""
     array set ::block_libs {SS {} FF {} TT {}}
     uplevel #0 [list source flow/$::level/setup.tcl]
     file mkdir $::build $::build/reports

@@ -13,6 +13,7 @@ report_corner_timing $build/reports/7_route_global.txt $timing_corners
 
 # repair on the routed estimate, since hold at FF reads a few ps worse than after the tree
 global_route -start_incremental
+if {$route_slew_margin ne ""} { repair_design -slew_margin $route_slew_margin }
 repair_timing -setup -setup_margin $setup_repair_margin
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement

@@ -94,7 +94,9 @@ set clock_latency_limit 590
 set hold_repair_margin 20
 
 # routing
-# the route keeps to signal_layers, under the M8 and M9 grid
+# the route keeps to signal_layers, under the M8 and M9 grid; slew is repaired again on the
+# global route with a margin, since long spine nets reached 0.35 ns at SS after extraction (run t11)
+set route_slew_margin 15
 set route_threads 8
 set route_adjustment 0.25
 set fill_cells [concat {*}[lmap vt $vts { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
