@@ -67,10 +67,10 @@ figures of the block.
      - measured
    * - insertion delay, ``clk`` pin to any flip-flop
      - 590 ps
-     - 426 ps at SS, 320 ps at TT, 261 ps at FF
+     - 423 ps at SS, 319 ps at TT, 260 ps at FF
    * - skew across the block
      - 100 ps
-     - 39 ps at SS, 35 ps at TT, 33 ps at FF
+     - 37 ps at SS, 33 ps at TT, 30 ps at FF
    * - spine flip-flops' insertion
      - 
      - 409 to 426 ps at SS

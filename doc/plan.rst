@@ -1029,12 +1029,12 @@ few ps).
      - FF
    * - ``clk`` pin to any flip-flop
      - 590 ps
-     - 432.3 ps
-     - 328.1 ps
-     - 269.1 ps
+     - 422.9 ps
+     - 319.0 ps
+     - 259.9 ps
    * - partition ``clk`` pin to its flip-flops, worst partition
      - 350 ps
-     - 196.9 ps
+     - 196.8 ps
      - 148.5 ps
      - 121.2 ps
    * - skew within a partition, worst partition
@@ -1044,9 +1044,9 @@ few ps).
      - 19.3 ps
    * - skew across the hierarchy
      - 100 ps
-     - 34.2 ps
-     - 30.7 ps
-     - 28.3 ps
+     - 36.6 ps
+     - 32.8 ps
+     - 30.1 ps
 
 The figures are the same in the three modes, since the modes change no
 clock path.
@@ -1178,9 +1178,10 @@ Scan chains
 ~~~~~~~~~~~
 
 Each partition has two scan chains on ``clk``. The top stitches 16 ``clk``
-chains: chain ``k`` runs through chain ``k mod 2`` of partition ``k/2`` and
-a share of the spine's ``clk`` registers, sized so that the 16 lengths lie
-within 10% of each other. Chain 16 holds the ``apb_pclk`` registers. Every
+chains: chain ``k`` enters chain ``k mod 2`` of partition ``k/2`` straight
+from ``scan_in[k]``, as the RTL connects it, and then runs through a share
+of the spine's ``clk`` registers to ``scan_out[k]``. The shares are cut
+west to east so that the 16 lengths lie within 10% of each other. Chain 16 holds the ``apb_pclk`` registers. Every
 chain stays in one clock domain and shifts at 100 MHz.
 
 The ASAP7 scan flip-flop has only an inverted output, so a chain can invert

@@ -37,21 +37,21 @@ the partition's own to 0.6 ps.
    * - setup worst
      - 0
      - +36.8 ps
-     - +291.1 ps
-     - +343.4 ps
+     - +292.3 ps
+     - +343.8 ps
    * - hold worst
      - 0
-     - +29.1 ps
-     - +16.7 ps
-     - +8.7 ps
+     - +22.2 ps
+     - +13.9 ps
+     - +6.5 ps
    * - ``clk`` pin to any flip-flop
      - 590 ps
-     - 432.3 ps
-     - 328.1 ps
-     - 269.1 ps
+     - 422.9 ps
+     - 319.0 ps
+     - 259.9 ps
    * - partition ``clk`` pin to its flip-flops
      - 350 ps
-     - 196.9 ps
+     - 196.8 ps
      - 148.5 ps
      - 121.2 ps
    * - skew within a partition
@@ -61,16 +61,17 @@ the partition's own to 0.6 ps.
      - 19.3 ps
    * - skew across the hierarchy
      - 100 ps
-     - 34.2 ps
-     - 30.7 ps
-     - 28.3 ps
+     - 36.6 ps
+     - 32.8 ps
+     - 30.1 ps
 
 The table is the run on the final layout of t11. On the layout of t09 the
-figures were within 8 ps of these, but for hold at FF (+2.7 ps, the input
+figures were within 10 ps of these, but for hold at FF (+2.7 ps, the input
 ``scan_in[8]`` into a spine flop's scan input), which the rewired chains of
 t11 removed.
 
 Setup in shift mode is above 3.7 ns at every corner. The worst hold at FF
-lies inside a partition and equals the partition's own (+8.7 ps). The worst setup across a partition boundary has
+(+6.5 ps) is in the spine and equals the top's own final report; inside the
+partitions it equals the partition's own (+8.7 ps). The worst setup across a partition boundary has
 over 200 ps of slack. The run leaves out crosstalk and the TAP's
 falling-edge flop.

@@ -11,62 +11,76 @@ substitution, normalizes each user's weights and maps them back to the 64
 antennas. The block is built on ASAP7 at 800 MHz as a hardened partition,
 placed eight times, and a spine top with 32 SRAMs, scan and memory BIST.
 
-![Placed top: eight partitions facing the spine](doc/pictures/precoder_placed.png)
+![Routed top: eight partitions facing the spine](doc/pictures/precoder_routed.png)
 
-The picture is the placed top of run t08 (placement density over the spine;
-the partitions are shown by their abstract).
+The picture is the routed top of run t11, with the partitions shown by
+their abstract (the routed partition is doc/pictures/partition_routed.png).
 
-**The design is not signed off.** The partition has been taken through its
-clock tree, routing and GDS (run p12, picture in doc/pictures/); the top
-through detailed placement. The top's clock tree and routing, the full
-sign-off run at both levels, power and IR drop are not done yet; see Open
-items.
+**The partition is signed off; the block is not.** The partition passed
+the full sign-off run (SIGNOFF PASS, run p18). The top has been taken to
+routed GDS and through the full sign-off run (run t11): every check that
+finished passed but gatesim, which fails from one of its four random starts
+and stands in signoff/pending. The top's drc, mutants, levels and record
+checks had not finished when this was landed (drc runs its deck on 415
+windows, about four a minute), so the top has no verdict yet. The project's
+own checks pass at both levels.
+
+The RTL is frozen at commit 1ba420a (the plan, RTL freeze).
 
 ## Targets and results
 
-Figures from commit 6497279 (runs p14 and t08) unless a row says otherwise. Placed
-timing is at SS with an ideal clock, before the clock tree.
+Figures from commit 513520b (runs p17, p18, t10 and t11; the partition's
+layout is that of p17) unless a row says otherwise. Slack is the sign-off
+tool's, with extracted parasitics and 5% OCV, in the worst mode.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | carrier (137 RBGs, 16 beams) | at most 90,000 cycles | 78,569 | bench `+test=workload` |
 | longest RBG | at most 5,000 cycles | 4,641 | bench `+test=workload` |
-| bench runs on RTL | all pass | 12 of 12 | `signoff run --only bench` |
-| mutants | 26 of 30, 14 of 20 in control | passed at both levels | `signoff run --only mutants` |
-| partition placed WNS, func and bist | slack not negative at sign-off | 0 (worst +38 ps), TNS 0 | p14 |
-| top placed WNS, func and bist | slack not negative at sign-off | 0 (worst +124 ps), TNS 0 | t08 |
-| partition cells (synthesis) | about 26,000 planned, at most 78,000 | 51,149 | p14 |
-| top cells (synthesis) | about 18,000 planned, at most 54,000 | 40,441 | t08 |
-| partition utilization at floorplan | 54% | 53.8% | p14 |
-| SLVT share | at most 28% of instances | 5.1% (top 0.6%) | p11 |
-| channels between partitions | at most 10 um | 9.83 um | t08 |
-| block outline | rectangle | 608.80 x 337.50 um | t08 |
-| partition insertion delay, skew (routed, SS) | at most 350 ps, 80 ps | 205 ps, 14 ps | p12 |
-| partition routed slack | not negative | setup +22.0 ps (SS), hold +4.7 ps (FF) | p14 |
-| partition routing | no violation, M6 at most | 0 violations, nothing above M6 | p12, sign-off's routing check |
-| block insertion delay, skew | at most 590 ps, 100 ps | top tree not built yet | |
-| block static IR drop at 1.25 x peak | 3% per rail | not run yet | |
-| partition sign-off | SIGNOFF PASS | FAIL: rtl (197 solver registers) and gatesim (stuck-bit name, fixed since); 23 other checks pass | p15 |
-| partition static IR drop at peak | 0.6% share of the 2.4% | 0.25% (whole workload, SRAM power not yet set) | p13 |
-| top sign-off | SIGNOFF PASS | not run yet | |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | p18 |
+| top sign-off | SIGNOFF PASS | no verdict: gatesim fails (pending); drc, mutants, levels and record not finished | t11 |
+| partition slack | not negative | setup +43.4 ps (SS), hold +8.1 ps (FF) | p18 |
+| top slack (partitions by their views) | not negative | setup +149 ps (SS), hold +9.0 ps (FF) | t11 |
+| flat slack across the hierarchy | not negative | setup +36.8 ps (SS), hold +6.5 ps (FF) | t10, own script |
+| insertion, `clk` pin to any flop | at most 590 ps | 423 ps (SS), 260 ps (FF) | t10, own script |
+| insertion, partition pin to its flops | at most 350 ps | 197 ps (SS) | t10, own script |
+| skew within a partition | at most 80 ps | 27 ps (SS) | t10, own script |
+| skew across the hierarchy | at most 100 ps | 37 ps (SS) | t10, own script |
+| static IR drop, partition, at peak power | 0.6% share of 2.4% | 0.27% (1.92 mV) | p18 |
+| static IR drop, top, fed at the bumps | 1.8% share of 2.4% | 1.01% VDD (7.05 mV), 0.81% VSS | t11 |
+| power in the peak window | | partition 22.8 mW (SRAMs 7.6 mW); top's own cells 18.1 mW; block about 200 mW as their sum | p18, t11 |
+| partition utilization at floorplan | 54% | 53.8% (61.7% routed) | p17, own script |
+| channels between partitions | at most 10 um | 9.83 um | t11, own script |
+| SLVT share | at most 28% of instances | partition 5.8%, top 0.5%, all 5.2% | p17, t11, own script |
+| scan chains | flushed, clk chains within 10% | 2 and 17 chains flushed; 6,341 to 6,343 flops | own script |
+| no control output unknown after reset | four-state simulation | passes, RTL and netlist, both levels | own script |
+| coverage | at least 90% of lines and branches | 97.9% and 95.3% (partition); 98.4% and 94.9% (top) | p18, c03 |
+| mutants | sign-off's mutation check | passes at both levels | p18, c03 |
+| partition cells (synthesis) | about 26,000 planned, at most 78,000 | 51,128 | p17 |
+| top cells (synthesis) | about 18,000 planned, at most 54,000 | 40,439 (8 of them the partitions) | t11 |
+| outlines | rectangle | block 608.796 x 337.5 um (205,469 um2); partition 142.668 x 143.1 um (20,416 um2) | t11, p17 |
 
 ## Open items
 
-- The top's clock tree and routing, the block GDS, the hand-off views built
-  from the routed partition, and the full sign-off run at both levels.
-- The partition's insertion delay is 205 ps at SS, against the plan's
-  300 ps target (the cap is 350 ps); the top's tree must be balanced to it.
-- Power from the sustained run's peak window, the SRAM power setting, and
-  static IR drop from the bump map.
-- The project's own scripts for insertion delay and skew, flat timing,
-  the scan shift simulation and the four-state check after reset.
-- The partition's rtl check: 197 registers of the solver have another next
-  state in the sign-off tool's reading of the RTL than in the netlist,
-  while the equivalence tool proves the netlist equal to the RTL (run p15).
-- Coverage is 97.9% of lines and 95.3% of branches at the partition (p13);
-  CI does not run it yet, and the RTL is not frozen.
-- The cell counts are about twice the plan's estimates at both levels.
-- Known surviving mutants and other weaknesses: doc/plan.rst, Verification.
+- Top gatesim (signoff/pending): from one random start the partitions see
+  their reset released for the first clock edge, because the top's reset
+  pipeline register into each column has no reset, and the beam union's
+  internal assertion fires. The fix changes the frozen RTL (the assertion
+  waits for a reset, or the register is cleared with the reset's
+  assertion), and both levels must then be signed off again.
+- The top's drc, mutants, levels and record checks did not finish before
+  landing; the mutation check passed at the top in CI (run c03), and the
+  partition's run passed (p18), which levels reads.
+- The top's clock tree follows the plan's shape (trunk down the centre
+  channel, split west and east) but is built by the tree builder, with no
+  tap for each column placed by hand.
+- CI took 31 minutes under load (run c03), over the 20 aimed at.
+- Both levels hold about twice the plan's cell estimates; all levels
+  together place about 530,000 cells against the 226,000 planned.
+- The top's Liberty view times the partitions by their own views; flat
+  timing across the hierarchy is the project's own run (t10), which takes
+  the inputs of a gate one by one, as the levels' own timing does.
+- Known surviving mutants and other weaknesses: the plan, Verification.
 
 ## Using it
 
@@ -74,15 +88,21 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It takes about 24 minutes on 15 cores (run c02). It runs the sign-off
-tool's lock, design, bench and mutation checks at both levels, the partition's flow through global placement and scan stitch with
-an equivalence check of that netlist against the RTL, the early sign-off
-check of the constraints at both levels, and the floorplan check.
+It takes about 31 minutes on 15 cores (run c03). It runs the sign-off tool's
+lock, design, bench, coverage and mutation checks at both levels, the
+partition's flow through scan stitch with an equivalence check of that
+netlist against the RTL, the partition through routing for the views that
+the top's early check reads, the early sign-off check of the constraints at
+both levels, and the floorplan check.
 
 | target | what it builds |
 |---|---|
-| `make partition` | the partition through detailed placement, timing reports and its abstract views |
-| `make precoder` | the same for the top, on the partition's views, with the layout picture |
+| `make partition-final`, `make precoder-final` | a level from synthesis to routed GDS, with its pictures |
+| `make partition-abstract`, `make precoder-abstract` | a level's LEF and its Liberty at SS, TT and FF |
+| `make signoff` | both levels to GDS, the full sign-off run at the partition and then at the top, and the project's own checks |
+| `make own-checks` | scan flush, four-state check, flat timing and layout figures |
+| `make handoff` | the chip's deliverables under build/handoff/, after `make signoff` |
+| `make bumps` | the bump map and the sign-off feed points, for the block's outline |
 | `python3 model/make_cases.py` | the bench's vectors in tests/cases/ from the reference model |
 
 Build results land in build/, which is never committed.
@@ -91,9 +111,9 @@ Build results land in build/, which is never committed.
 
 The project needs the sign-off tool `signoff` (only SIGNOFF PASS is signed
 off), the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`,
-OpenROAD for pictures, Verilator, Python 3 with NumPy, and the synthesis,
-layout, simulation and equivalence tools named in tools/README.rst, which
-also says which tool runs each step.
+OpenROAD for pictures, KLayout for the GDS merge, Verilator, Python 3 with
+NumPy, and the synthesis, layout, simulation and equivalence tools named in the Tools
+document in tools/, which also says which tool runs each step.
 
 ## Layout of the repository
 
@@ -101,13 +121,13 @@ also says which tool runs each step.
 |---|---|
 | rtl/ | the RTL: common wrappers, the partition and the top |
 | sim/ | the SRAM's simulation model |
-| tb/ | the self-checking top-level testbench |
+| tb/ | the self-checking top-level testbench, and the benches of the scan flush and the four-state check |
 | model/ | the bit-exact reference model and the vector generator |
 | tests/cases/ | generated vectors |
-| designs/, signoff/ | design descriptions and sign-off configurations |
+| designs/, signoff/ | design descriptions, sign-off configurations, the open items (signoff/pending) |
 | constraints/ | SDC by level and mode |
-| flow/ | the layout flow: common stages and each level's settings |
+| flow/ | the layout flow: common stages, each level's settings, the bump map |
 | scripts/ | own checks and generators |
 | tools/ | everything that names the tools |
 | doc/ | the specification (plan, interface), design review, model, integration notes |
-| runs/ | the run table and a record of each run that decided something |
+| runs/ | the run table, the recorded sign-off figures and a record of each run that decided something |
