@@ -81,6 +81,31 @@ frozen RTL and needs both levels signed off again.
      - 51,769
      - 57,475
 
-The drc check of the top runs the deck on 415 windows, about four a
-minute on 6 jobs. It had not finished, nor had mutants, levels and record,
-when this was written; the README gives the state that landed.
+The drc check of the top prepares 415 windows for about 18 minutes and then
+runs the deck on them. The third run was stopped in drc, and the checks that
+it had not finished (drc, mutants and levels) ran as a run of their own on
+14 jobs, on the same layout:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 925 s
+   PASS  drc          3 of 3 items passed, 2455 s
+           note: the deck ran on 415 of the die's 2074 windows; --seed draws others
+           note: 584377 markers lie in 16 rules that stock blocks break too, and are not judged
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail precoder_partition: build/signoff/partition/report.json says PASS, but
+           changed since: rtl/top/precoder.sv
+
+The partition's passing run (p18) reads the top's RTL through its bench,
+and the scan wiring of commit 1ba420a changed that file after it. The
+partition's bench, coverage, gatesim and mutants checks passed again on the
+current RTL and bench (run p19), but the levels check asks for the
+partition's full run, which was not repeated before landing (56 minutes).
+The miss stands in signoff/pending. The top's record check did not run,
+so runs/signoff.csv holds the partition's figures alone.
+
+Every check of the top has now run on the final layout. Passed: lock, size,
+structure, design, placement, crossings, equiv, rtl, coverage, grid,
+macros, parasitics, electrical, slack, corners, power, ir, lvs, routing,
+constrained, clocks, exceptions, sdc, bench, mutants and drc. Failed, in
+signoff/pending: gatesim and levels. Not run: record.

@@ -38,4 +38,5 @@ p18,partition,full sign-off: SIGNOFF PASS,0.043,0.000,0.008,0,0,20416
 t09,precoder,final (routed),0.163,0.000,0.010,0,0,205469
 t10,precoder,flat timing of the routed block (all modes and corners),0.037,0.000,0.003,,,205469
 c03,both,ci from a clean clone with coverage and routed views (1831 s),,,,,,
-t11,precoder,full sign-off (gatesim FAIL from seed 2; drc mutants levels record not finished at landing),0.149,0.000,0.009,0,0,205469
+t11,precoder,full sign-off in two runs (gatesim and levels FAIL; record not run),0.149,0.000,0.009,0,0,205469
+p19,partition,bench coverage gatesim mutants on the frozen RTL and bench: passed,,,,,,20416

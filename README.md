@@ -16,14 +16,13 @@ placed eight times, and a spine top with 32 SRAMs, scan and memory BIST.
 The picture is the routed top of run t11, with the partitions shown by
 their abstract (the routed partition is doc/pictures/partition_routed.png).
 
-**The partition is signed off; the block is not.** The partition passed
-the full sign-off run (SIGNOFF PASS, run p18). The top has been taken to
-routed GDS and through the full sign-off run (run t11): every check that
-finished passed but gatesim, which fails from one of its four random starts
-and stands in signoff/pending. The top's drc, mutants, levels and record
-checks had not finished when this was landed (drc runs its deck on 415
-windows, about four a minute), so the top has no verdict yet. The project's
-own checks pass at both levels.
+**The block is not signed off.** The partition passed the full sign-off
+run (SIGNOFF PASS, run p18). The top has been taken to routed GDS and
+through every check of the sign-off tool on its final layout, in two runs
+(run t11). All passed but two, which stand in signoff/pending: gatesim
+fails from one of its four random starts, and levels asks for the
+partition's full run to be repeated after the top's RTL changed. The
+project's own checks pass at both levels.
 
 The RTL is frozen at commit 1ba420a (the plan, RTL freeze).
 
@@ -38,7 +37,7 @@ tool's, with extracted parasitics and 5% OCV, in the worst mode.
 | carrier (137 RBGs, 16 beams) | at most 90,000 cycles | 78,569 | bench `+test=workload` |
 | longest RBG | at most 5,000 cycles | 4,641 | bench `+test=workload` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | p18 |
-| top sign-off | SIGNOFF PASS | no verdict: gatesim fails (pending); drc, mutants, levels and record not finished | t11 |
+| top sign-off | SIGNOFF PASS | not signed off: 26 checks pass, gatesim and levels fail (pending), record not run | t11 |
 | partition slack | not negative | setup +43.4 ps (SS), hold +8.1 ps (FF) | p18 |
 | top slack (partitions by their views) | not negative | setup +149 ps (SS), hold +9.0 ps (FF) | t11 |
 | flat slack across the hierarchy | not negative | setup +36.8 ps (SS), hold +6.5 ps (FF) | t10, own script |
@@ -68,9 +67,12 @@ tool's, with extracted parasitics and 5% OCV, in the worst mode.
   internal assertion fires. The fix changes the frozen RTL (the assertion
   waits for a reset, or the register is cleared with the reset's
   assertion), and both levels must then be signed off again.
-- The top's drc, mutants, levels and record checks did not finish before
-  landing; the mutation check passed at the top in CI (run c03), and the
-  partition's run passed (p18), which levels reads.
+- Top levels (signoff/pending): the partition's passing run p18 predates
+  the top's RTL change of commit 1ba420a, which its bench reads. The
+  partition's bench, coverage, gatesim and mutants passed again on the
+  current RTL (run p19); its full run has to be repeated (about an hour).
+- The top's record check has not run, so runs/signoff.csv holds the
+  partition's figures alone.
 - The top's clock tree follows the plan's shape (trunk down the centre
   channel, split west and east) but is built by the tree builder, with no
   tap for each column placed by hand.
