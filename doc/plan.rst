@@ -1100,14 +1100,17 @@ shows too little.
      - power in the window
      - static drop at peak power
      - share
-   * - partition (run p17)
-     - PART_POWER
-     - PART_IR
+   * - partition (run p18)
+     - 22.8 mW, of which the SRAMs 7.63 mW
+     - 0.27% (1.92 mV)
      - 0.6%
-   * - top, partitions counted with their own run's power (run t10)
-     - TOP_POWER
-     - TOP_IR
+   * - top, partitions counted with their own run's power (run t11)
+     - 18.1 mW of the top's own cells, about 200 mW with the partitions
+     - 1.01% VDD (7.05 mV), 0.81% VSS (5.68 mV)
      - 1.8%
+
+The two levels' drops add to 1.28% at the peak, 1.6% at 1.25 times the
+peak, against 3%.
 
 SRAM power
 ~~~~~~~~~~
