@@ -40,3 +40,4 @@ t10,precoder,flat timing of the routed block (all modes and corners),0.037,0.000
 c03,both,ci from a clean clone with coverage and routed views (1831 s),,,,,,
 t11,precoder,full sign-off in two runs (gatesim and levels FAIL; record not run),0.149,0.000,0.009,0,0,205469
 p19,partition,bench coverage gatesim mutants on the frozen RTL and bench: passed,,,,,,20416
+p20,partition,full run repeated on the frozen RTL (25 checks passed; power ir record unfinished at landing),0.043,0.000,0.008,0,0,20416

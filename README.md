@@ -70,7 +70,9 @@ tool's, with extracted parasitics and 5% OCV, in the worst mode.
 - Top levels (signoff/pending): the partition's passing run p18 predates
   the top's RTL change of commit 1ba420a, which its bench reads. The
   partition's bench, coverage, gatesim and mutants passed again on the
-  current RTL (run p19); its full run has to be repeated (about an hour).
+  current RTL (run p19), and a repeat of its full run had passed every
+  check but power, ir and record when the session ended (run p20); the
+  full run has to be repeated, without a stop (about an hour).
 - The top's record check has not run, so runs/signoff.csv holds the
   partition's figures alone.
 - The top's clock tree follows the plan's shape (trunk down the centre
