@@ -23,3 +23,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.040]
+
+# the outline at RTL freeze: a core of 140.508 x 140.94 um holds the partition at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20420

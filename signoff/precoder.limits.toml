@@ -65,6 +65,11 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# the outline at RTL freeze: eight partitions in two rows of four, 9.8 um channels and a 40.5 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 205500
+
 [[goal]]
 figure = "bench_carrier_cycles"
 max = 90000
