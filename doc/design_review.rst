@@ -2,7 +2,8 @@ Othrys-PRC design review
 ========================
 
 Two reviews of the specification found the cases below. Cases 1 to 11 come
-from the review of the plan and 12 to 17 from the second review. Every case
+from the review of the plan and 12 to 17 from the second review. Case 18
+came from a failing gate-level run after RTL freeze (run t11). Every case
 has a fix in the specification and a test or run that covers it.
 
 .. list-table::
@@ -139,3 +140,16 @@ has a fix in the specification and a test or run that covers it.
        handshake runs on through it.
      - APB reset in mid-traffic with a non-default configuration, then the
        defaults on later RBGs
+   * - 18
+     - The register that carries the core reset to each column of
+       partitions has no reset. From a random start it can hold 1 at the
+       first ``clk`` edges while ``rst_n`` is low, so a partition leaves
+       reset early and runs on random state (gate-level runs from one of
+       four random starts, at both netlists).
+     - serious
+     - The column reset registers and each partition's pin register are
+       cleared with the core reset, which asserts at once, and release one
+       edge apart (interface manual, Resets).
+     - four-state check at both levels, on RTL and netlists: every
+       partition's ``rst_n`` low at each ``clk`` edge with ``rst_n`` low;
+       the sign-off tool's gate-level runs from random starts

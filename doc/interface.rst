@@ -321,6 +321,43 @@ Each of the three domains can be reset alone.
        synchronizer, so a controller that holds TMS high at release and
        then clocks TMS = 0, 1, 0, 0 reaches Shift-DR.
 
+Every register on a reset's way from its port takes the assertion at once,
+without a clock, so no domain and no partition leaves reset while its port's
+reset is low, whatever state the registers started in. Release is
+synchronous. The table counts rising edges of the domain's clock after the
+port is released, for a release that meets the first synchronizer stage's
+recovery time; otherwise each release comes one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - reaches
+     - released at edge
+   * - ``rst_n``
+     - core and port domains (``clk``)
+     - 2
+   * - ``rst_n``
+     - configuration link (``apb_pclk``)
+     - 2
+   * - ``rst_n``
+     - ``rst_n`` of partitions 0 and 1, 2 and 3, 4 and 5, 6 and 7
+     - 3, 4, 5 and 6
+   * - ``rst_n``
+     - a partition's own logic, behind its pin register
+     - one edge after the partition's ``rst_n``
+   * - ``apb_presetn``
+     - APB registers (``apb_pclk``)
+     - 2
+   * - ``tap_trst_n``
+     - TAP (``tap_tck``)
+     - no register, as above
+
+Partitions 2k and 2k + 1 sit in column k, and each column's reset register
+passes the core reset one cycle further east, beside the deal bus. In scan
+test mode the synchronizers are bypassed and ``rst_n`` reaches the core
+domain directly.
+
 A transfer in the first cycle after a reset ends is handled as the table
 says: on the SRS port it waits for ``srs_ready``, on APB it waits for
 ``apb_pready``, and on the TAP the first edge is a normal TAP clock.

@@ -1393,6 +1393,15 @@ RTL freeze
 
 The RTL is frozen at commit 1ba420a. The last changes before it pack the
 substitution's slot status vectors (run p17) and feed the partitions' scan
-inputs from the top's scan inputs in the RTL (run t11). Every later change to ``rtl/`` is an
-ECO with a patch of its own. From the freeze on, CI also runs the sign-off
+inputs from the top's scan inputs in the RTL (run t11). From the freeze on, CI also runs the sign-off
 tool's coverage check at both levels.
+
+One change followed the freeze, before any layout was handed off, and the
+freeze was declared again on it. The top's gate-level runs failed from one
+random start (run t11) because the register that carries the core reset to
+each column had no reset, so a partition could leave reset while ``rst_n``
+was low. The column reset registers and each partition's pin register are
+now cleared with the core reset (design review, case 18). The change was
+made in the RTL rather than as an ECO patch because both levels are rebuilt
+from it and signed off again in full (run s01). Every later change to
+``rtl/`` is an ECO with a patch of its own.

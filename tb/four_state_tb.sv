@@ -10,7 +10,7 @@ module four_state_tb;
   localparam int  SAMPLES = 1600;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   always #(CLK_PERIOD / 2) clk = ~clk;
 
@@ -19,9 +19,9 @@ module four_state_tb;
   localparam real SLOWEST = TCK_PERIOD;
 
   logic apb_pclk = 1'b0;
-  logic apb_presetn = 1'b0;
+  logic apb_presetn = 1'b1;
   logic tap_tck = 1'b0;
-  logic tap_trst_n = 1'b0;
+  logic tap_trst_n = 1'b1;
 
   always #(APB_PERIOD / 2) apb_pclk = ~apb_pclk;
   always #(TCK_PERIOD / 2) tap_tck = ~tap_tck;
@@ -92,6 +92,16 @@ module four_state_tb;
     rst_n = level;
     apb_presetn = level;
     tap_trst_n = level;
+  endtask
+
+  // reset tree: every partition is in reset at each clk edge at which rst_n is low
+  task automatic check_in_reset();
+    logic [7:0] partition_rst_n;
+    partition_rst_n = {dut.u_partition_7.rst_n, dut.u_partition_6.rst_n, dut.u_partition_5.rst_n, dut.u_partition_4.rst_n,
+                       dut.u_partition_3.rst_n, dut.u_partition_2.rst_n, dut.u_partition_1.rst_n, dut.u_partition_0.rst_n};
+    in_reset("partition rst_n", partition_rst_n, 1);
+    in_reset("srs_ready", srs_ready, 2);
+    in_reset("weight_valid", weight_valid, 2);
   endtask
 `else
   localparam real SLOWEST = CLK_PERIOD;
@@ -165,7 +175,34 @@ module four_state_tb;
   task automatic set_resets(logic level);
     rst_n = level;
   endtask
+
+  // the pin register clears the partition at once, so its outputs are idle from the second edge
+  task automatic check_in_reset();
+    in_reset("deal_ready", deal_ready, 2);
+    in_reset("merge_valid", merge_valid, 2);
+    in_reset("bist_done", bist_done, 2);
+  endtask
 `endif
+
+  // signals that must be low at every clk edge at which rst_n is low, from the given edge on
+  int reset_edges = 0;
+  int reset_misses = 0;
+
+  task automatic in_reset(string name, logic [7:0] value, int from_edge);
+    if (reset_edges >= from_edge && value !== 8'd0) begin
+      reset_misses++;
+      if (reset_misses <= 10) begin
+        $error("four_state: %s is %b at clk edge %0d of the reset, %0.3f ns", name, value, reset_edges, $realtime);
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_edges++;
+      check_in_reset();
+    end
+  end
 
   // unknown samples by output, in order of first call
   string    names [$];
@@ -199,8 +236,10 @@ module four_state_tb;
     int failed;
     realtime start;
 
+    // the resets fall just after time 0, so that every asynchronous clear sees an edge
+    #0.1;
     set_resets(1'b0);
-    #(RESET_TIME + 0.3);
+    #(RESET_TIME + 0.2);
     set_resets(1'b1);
     #(SETTLE_CYCLES * SLOWEST + 0.1);
     start = $realtime;
@@ -210,6 +249,15 @@ module four_state_tb;
     end
 
     failed = 0;
+    if (reset_edges == 0) begin
+      $error("four_state: no clk edge fell in the reset");
+      failed++;
+    end else if (reset_misses > 0) begin
+      $display("four_state: reset: %0d misses in %0d clk edges with rst_n low", reset_misses, reset_edges);
+      failed++;
+    end else begin
+      $display("four_state: reset: held at every one of %0d clk edges with rst_n low", reset_edges);
+    end
     $display("four_state: %0d samples from %0.1f ns, every %0.2f ns", SAMPLES, start, CLK_PERIOD);
     foreach (names[k]) begin
       string name;
@@ -226,8 +274,8 @@ module four_state_tb;
       end
     end
     if (failed > 0) begin
-      $error("four_state: %0d control outputs are unknown after reset", failed);
-      $display("four_state: FAIL, %0d control outputs", failed);
+      $error("four_state: %0d control outputs or reset checks failed", failed);
+      $display("four_state: FAIL, %0d control outputs or reset checks", failed);
     end else begin
       $display("four_state: PASS, no control output unknown after reset");
     end

@@ -72,9 +72,11 @@ set_output_delay {*}$outside -max 16000 [get_ports tap_tdo]
 set_output_delay {*}$outside -min 0 [get_ports tap_tdo]
 
 # resets
-# rst_n is asynchronous and reaches only the synchronizers that release it, so it is bounded by one clk period
+# rst_n is asynchronous. It clears the synchronizers that release it and, through their clears, the column
+# reset registers and the partitions' pin registers, so its assertion is bounded by one clk period.
+# Their release is launched by the synchronizer on clk and timed as recovery and removal.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1250
-# removal at those synchronizers is no concern, since their first stage may go metastable
+# removal from the port is no concern, since the synchronizers' first stage may go metastable
 set_false_path -hold -from [get_ports rst_n]
 # apb_presetn is asynchronous and released by its own synchronizer, so it is bounded by one apb_pclk period
 set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] 10000

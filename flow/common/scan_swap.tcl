@@ -30,9 +30,19 @@ foreach inst [$block getInsts] {
     [$scan findITerm SE] connect $enable
     incr swapped
 }
-set left [llength [lmap inst [$block getInsts] { if {[string match DFF* [[$inst getMaster] getName]]} { set inst } else continue }]]
+# the reset's pin register keeps its asynchronous clear, which no scan flop of the kit has
+set kept {}
+set left 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFFASR* $master]} {
+        lappend kept [$inst getName]
+    } elseif {[string match DFF* $master]} {
+        incr left
+    }
+}
 if {$left} { fail "$left flops have no scan twin" }
-puts "scan: $swapped flops swapped"
+puts "scan: $swapped flops swapped, [llength $kept] kept with an asynchronous clear: $kept"
 
 global_connect
 check_supplies

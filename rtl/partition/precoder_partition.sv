@@ -45,8 +45,16 @@ module precoder_partition #(
   logic [15:0]  cfg_floor_q;
   logic         bist_start_q;
 
+  // the reset's pin register asserts with rst_n and releases on the next edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_rst_n <= 1'b0;
+    end else begin
+      core_rst_n <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    core_rst_n <= rst_n;
     deal_valid_q <= deal_valid;
     deal_data_q <= deal_data;
     deal_user_q <= deal_user;

@@ -41,10 +41,18 @@ module deal_stage #(
   localparam logic [2:0] SOUTH = 3'(2 * COLUMN);
   localparam logic [2:0] NORTH = 3'(2 * COLUMN + 1);
 
-  // beat and configuration, shared by both partitions and the next column
-  always_ff @(posedge clk) begin
-    reset_out_n <= reset_in_n;
+  // column reset
+  // cleared together with the core reset, so that no partition leaves reset while rst_n is low,
+  // and released one cycle behind the previous column
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_out_n <= 1'b0;
+    end else begin
+      reset_out_n <= reset_in_n;
+    end
   end
+
+  // beat and configuration, shared by both partitions and the next column
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
