@@ -1372,14 +1372,26 @@ makes them change a checked output.
      - every row of a user carries the same tags, padding included
    * - ``ldl``
      - ``!pivot_item_1`` inverted in ``lower_coming`` (partition 7)
-     - not yet analysed; listed as open
+     - A pivot word's index names L[1][0] or an entry of an earlier column,
+       both issued at least two cycles before, so the inverted term never
+       adds a fetch. What remains is the loss of the stage-1 look-ahead,
+       which serves once per factorization: the last term of D[7] reads
+       L[7][6] from the store one cycle later instead of through the
+       bypass. Operands, L, D and weights are the same for every input
+       (300 random factorizations compared operand by operand), and the LDL
+       takes 222 cycles instead of 221. Partition 7 then starts each RBG
+       later but still finishes when the merge takes it, so
+       ``RBG_CYCLES_MAX`` falls from 4,641 to 4,635. Only an exact figure
+       taken from the RTL would see that, and the specification gives the
+       register an upper goal only.
 
 Weaknesses known
 ~~~~~~~~~~~~~~~~
 
 - The bench checks no exact latency, so a change that only delays an RBG
   (as two of the survivors do) passes as long as the carrier and RBG goals
-  hold.
+  hold, and one that lowers ``RBG_CYCLES_MAX`` (as the ``ldl`` survivor
+  does) passes too.
 - The done-and-fail race of the BIST status and the APB reset during a
   configuration capture are fixed by structure. A zero-delay simulation
   cannot show the race itself, so the runs check only the rules that follow.
