@@ -131,7 +131,8 @@ partition-equiv: $(BUILD)/partition/4_scan_stitch.odb
 # sign-off
 # each run writes to its own folder, since a run empties its folder first
 SIGNOFF_JOBS ?= $(THREADS)
-signoff_run = signoff run -j $(SIGNOFF_JOBS) signoff/$(1).toml --out $(BUILD)/signoff/$(2)
+MUTANT_JOBS ?= $(SIGNOFF_JOBS)
+signoff_run = signoff run -j $(or $(3),$(SIGNOFF_JOBS)) signoff/$(1).toml --out $(BUILD)/signoff/$(2)
 early_def_partition := $(BUILD)/partition/4_scan_stitch.def
 early_def_precoder := $(BUILD)/precoder/4_scan_stitch.def
 
@@ -145,7 +146,7 @@ $(1)-early: $(early_def_$(1))
 $(1)-start:
 	$(call signoff_run,$(1),$(1).start) --only lock,design,bench,coverage
 $(1)-mutants:
-	$(call signoff_run,$(1),$(1).mutants) --only mutants
+	$(call signoff_run,$(1),$(1).mutants,$(MUTANT_JOBS)) --only mutants
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
@@ -160,25 +161,29 @@ precoder-routed: $(BUILD)/precoder/final.def $(BUILD)/precoder/final.gds
 # whose levels check reads the partition's run, and the project's own checks
 .PHONY: signoff signoff-partition signoff-precoder own-checks
 signoff: signoff-precoder own-checks
+# RELEASE=1 runs both levels against the release bars
+SIGNOFF_FULL = --record $(if $(RELEASE),--release)
 signoff-partition: partition-final partition-abstract
-	$(call signoff_run,partition,partition) --record
+	$(call signoff_run,partition,partition) $(SIGNOFF_FULL)
 signoff-precoder: signoff-partition precoder-final
-	$(call signoff_run,precoder,precoder) --record
+	$(call signoff_run,precoder,precoder) $(SIGNOFF_FULL)
 own-checks: partition-final precoder-final
 	$(MAKE) -k partition-figures precoder-figures partition-scan-flush precoder-scan-flush \
 		partition-four-state precoder-four-state flat-timing
 
 # continuous integration
-CI_JOBS ?= 3
+# the mutation runs are the longest steps, so they start first with more jobs each; the top's early
+# check reads partition views written from the placed partition, since CI does not route
+CI_JOBS ?= 4
+CI_MUTANT_JOBS ?= 5
 CI_MUTANTS ?= $(foreach level,$(LEVELS),$(level)-mutants)
-# the longest chain goes first: the top's early check waits for the partition's views and the top's stitch
-CI_STEPS := signoff-lock precoder-early partition-early partition-equiv check-floorplan-placed \
-	$(foreach level,$(LEVELS),$(level)-start) $(CI_MUTANTS)
+CI_STEPS := signoff-lock $(CI_MUTANTS) precoder-early partition-early partition-equiv check-floorplan-placed \
+	$(foreach level,$(LEVELS),$(level)-start)
 
 .PHONY: check-floorplan-placed
 check-floorplan-placed: $(BUILD)/partition/4_scan_stitch.def
 	python3 scripts/check_floorplan.py --level partition --def $<
 
 ci:
-	$(MAKE) -j$(CI_JOBS) ci-checks
+	$(MAKE) -j$(CI_JOBS) ci-checks MUTANT_JOBS=$(CI_MUTANT_JOBS) partition_ABSTRACT_STAGE=5_detail_place
 ci-checks: $(CI_STEPS)
