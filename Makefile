@@ -165,8 +165,10 @@ signoff: signoff-precoder own-checks
 SIGNOFF_FULL = --record $(if $(RELEASE),--release)
 signoff-partition: partition-final partition-abstract
 	$(call signoff_run,partition,partition) $(SIGNOFF_FULL)
+# the top's full run has been seen through in memory at six jobs (run t11)
+PRECODER_SIGNOFF_JOBS ?= 6
 signoff-precoder: signoff-partition precoder-final
-	$(call signoff_run,precoder,precoder) $(SIGNOFF_FULL)
+	$(call signoff_run,precoder,precoder,$(PRECODER_SIGNOFF_JOBS)) $(SIGNOFF_FULL)
 own-checks: partition-final precoder-final
 	$(MAKE) -k partition-figures precoder-figures partition-scan-flush precoder-scan-flush \
 		partition-four-state precoder-four-state flat-timing
