@@ -68,3 +68,4 @@ handoff: precoder-final precoder-abstract partition-abstract
 	cp flow/precoder/bumps.csv $(HANDOFF)/precoder/bumps.csv
 	cp -r $(BUILD)/signoff/precoder/ir $(HANDOFF)/precoder/ir
 	ls -R $(HANDOFF)
+	$(MAKE) handoff-checks
