@@ -5,7 +5,8 @@ TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
 include tools/tools.mk
 include flow/precoder/precoder.mk
-include scripts/sim_checks.mk scripts/layout_checks.mk scripts/timing_checks.mk scripts/handoff_checks.mk scripts/ir_report.mk
+include scripts/sim_checks.mk scripts/layout_checks.mk scripts/timing_checks.mk scripts/handoff_checks.mk scripts/ir_report.mk \
+	scripts/block_bist.mk
 
 .PHONY: all ci ci-checks partition precoder partition-equiv check-floorplan signoff-lock
 all: partition precoder
@@ -171,7 +172,7 @@ signoff-precoder: signoff-partition precoder-final
 	$(call signoff_run,precoder,precoder,$(PRECODER_SIGNOFF_JOBS)) $(SIGNOFF_FULL)
 own-checks: partition-final precoder-final
 	$(MAKE) -k partition-figures precoder-figures partition-scan-flush precoder-scan-flush \
-		partition-four-state precoder-four-state flat-timing
+		partition-four-state precoder-four-state flat-timing block-bist
 
 # continuous integration
 # the mutation runs are the longest steps, so they start first with more jobs each; the top's early

@@ -54,18 +54,22 @@ HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
 handoff: precoder-final precoder-abstract partition-abstract
 	test -d $(BUILD)/signoff/precoder/ir || { echo "handoff: no IR report, run make signoff first"; exit 1; }
+	test -d $(BUILD)/signoff/partition/parasitics || { echo "handoff: no partition parasitics, run make signoff first"; exit 1; }
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/precoder $(HANDOFF)/partition $(HANDOFF)/constraints
 	cp $(BUILD)/precoder/final.gds $(HANDOFF)/precoder/precoder.gds
 	cp $(BUILD)/precoder/final.v $(HANDOFF)/precoder/precoder.v
-	cp $(BUILD)/precoder/final.spef $(HANDOFF)/precoder/precoder.spef
+	for corner in SS TT FF; do \
+		cp $(BUILD)/signoff/precoder/parasitics/$$corner.spef $(HANDOFF)/precoder/precoder_$$corner.spef || exit 1; \
+		cp $(BUILD)/signoff/partition/parasitics/$$corner.spef $(HANDOFF)/partition/precoder_partition_$$corner.spef || exit 1; \
+	done
 	cp $(BUILD)/precoder/abstract/precoder.lef $(BUILD)/precoder/abstract/precoder_*.lib $(HANDOFF)/precoder/
 	cp $(BUILD)/partition/final.gds $(HANDOFF)/partition/precoder_partition.gds
 	cp $(BUILD)/partition/final.v $(HANDOFF)/partition/precoder_partition.v
-	cp $(BUILD)/partition/final.spef $(HANDOFF)/partition/precoder_partition.spef
 	cp $(BUILD)/partition/abstract/precoder_partition.lef $(BUILD)/partition/abstract/precoder_partition_*.lib $(HANDOFF)/partition/
 	cp constraints/precoder/*.sdc $(HANDOFF)/constraints/
 	cp flow/precoder/bumps.csv $(HANDOFF)/precoder/bumps.csv
 	cp -r $(BUILD)/signoff/precoder/ir $(HANDOFF)/precoder/ir
+	cp doc/ir_report.rst doc/pictures/ir_drop.png $(HANDOFF)/precoder/
 	ls -R $(HANDOFF)
 	$(MAKE) handoff-checks
