@@ -11,7 +11,12 @@ Deliverables
 ------------
 
 ``make handoff`` gathers every deliverable under ``build/handoff/`` once
-``make signoff`` has run, which it needs for the IR report.
+``make signoff`` has run, which it needs for the IR figures and the
+parasitics, and then reads each view back (``make handoff-checks``). The
+layouts, netlists and views come from ``make precoder-final``,
+``make partition-final``, ``make precoder-abstract`` and
+``make partition-abstract``, and the parasitics and IR figures from the
+sign-off runs of ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +25,10 @@ Deliverables
      - content
      - in ``build/handoff/``
    * - block GDS
-     - the block's layout with the partitions' layout merged in
+     - the block's layout with the partitions' layout and the standard
+       cells merged in. The kit gives the SRAM (``fakeram_256x64``) as an
+       abstract only, so its 32 instances are empty cells that the chip's
+       own SRAM layout must fill.
      - ``precoder/precoder.gds``
    * - abstracts
      - LEF of the block, and of the partition for hierarchical checks
@@ -35,15 +43,21 @@ Deliverables
      - each bump with its net and its feed points on the M9 rails
      - ``precoder/bumps.csv`` (committed as ``flow/precoder/bumps.csv``)
    * - IR report
-     - static drop of each rail at peak power, fed at the bumps, from the
-       top's sign-off run (voltage and current of every node and segment)
-     - ``precoder/ir/``
+     - the IR-drop report (``doc/ir_report.rst``) with its drop map, and
+       the static drop of each rail at peak power, fed at the bumps, from
+       the top's sign-off run (voltage and current of every node and
+       segment)
+     - ``precoder/ir_report.rst``, ``precoder/ir_drop.png``,
+       ``precoder/ir/``
    * - netlists
      - the final netlists with scan stitched
      - ``precoder/precoder.v``, ``partition/precoder_partition.v``
    * - SPEF
-     - parasitics of each level, from one set of extraction rules
-     - ``precoder/precoder.spef``, ``partition/precoder_partition.spef``
+     - parasitics of each level at SS, TT and FF, as the sign-off runs
+       extracted them. The kit has one set of extraction rules, so the
+       three files of a level are equal.
+     - ``precoder/precoder_{SS,TT,FF}.spef``,
+       ``partition/precoder_partition_{SS,TT,FF}.spef``
    * - SDC
      - one for each mode: functional, shift, BIST
      - ``constraints/{func,shift,bist}.sdc``
@@ -67,13 +81,19 @@ figures of the block.
      - measured
    * - insertion delay, ``clk`` pin to any flip-flop
      - 590 ps
-     - 423 ps at SS, 319 ps at TT, 260 ps at FF
+     - 450 ps at SS, 336 ps at TT, 272 ps at FF
    * - skew across the block
      - 100 ps
-     - 37 ps at SS, 33 ps at TT, 30 ps at FF
+     - 39 ps at SS, 34 ps at TT, 32 ps at FF
    * - spine flip-flops' insertion
      - 
-     - 409 to 426 ps at SS
+     - 416 to 448 ps at SS
+   * - insertion, ``apb_pclk`` and ``tap_tck`` pins to their flip-flops
+     - 
+     - 165 to 167 ps and 191 to 193 ps at SS
+
+The figures come from the flat timing of both levels' final netlists and
+parasitics in every mode (run s01).
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The chip's registers on these paths
@@ -155,6 +175,12 @@ Each of the three resets can be asserted alone and at any time.
 The configuration registers keep their values through a core reset, and a
 configuration transfer in flight completes through an APB reset.
 
+Every reset asserts at once in every register on its way, so no domain and
+no partition runs while its reset port is low. After ``rst_n`` rises, the
+core domain leaves reset on the second ``clk`` edge and the partitions
+follow one column a cycle, partitions 6 and 7 last on the sixth edge. The
+interface manual's Resets section gives the full order.
+
 Test
 ----
 
@@ -163,15 +189,22 @@ Test
 For scan test, ``test_mode`` is 1. The reset ports then act on the
 flip-flops directly, bypassing the synchronizers, and every clock gate is
 open. There are 17 chains: 0 to 15 on ``clk`` and 16 on ``apb_pclk``, all
-shifted at 100 MHz with ``scan_en`` at 1. The ``tap_tck`` domain and the
-reset synchronizers are not scanned, and ``tap_trst_n`` is held low
-throughout scan test. A chain may invert between its ``scan_in`` and
+shifted at 100 MHz with ``scan_en`` at 1. Chain k enters at ``scan_in[k]``
+and leaves at ``scan_out[k]``. Each ``clk`` chain holds 6,341 or 6,342
+flip-flops, 5,524 of them in one partition's chain, and chain 16 holds 271,
+so a full load takes 6,342 shift cycles (63.4 us at 100 MHz). The
+``tap_tck`` domain and the registers with an asynchronous clear (the reset
+synchronizers, the column reset registers and each partition's reset pin
+register) are not scanned, and ``tap_trst_n`` is held low throughout scan
+test. A chain may invert between its ``scan_in`` and
 ``scan_out``, so the chain order delivered with the netlist gives each
 chain's polarity.
 
 Memory BIST runs in functional mode through the TAP. Loading the MBIST
-instruction (``1000``) starts March C- on all 32 SRAMs at ``clk`` rate,
-about 2,600 cycles once every RBG in flight has left. ``srs_ready`` is low
+instruction (``1000``) starts March C- on all 32 SRAMs at once at ``clk``
+rate, about 2,600 cycles (3.3 us at 800 MHz) once every RBG in flight has
+left. Loading the instruction and reading the status back take about 50
+``tap_tck`` cycles (2 us at 25 MHz). ``srs_ready`` is low
 meanwhile. The BIST status register gives the state and one fail flag for
 each SRAM, as the interface manual's TAP and memory BIST section gives.
 

@@ -70,6 +70,7 @@ handoff: precoder-final precoder-abstract partition-abstract
 	cp constraints/precoder/*.sdc $(HANDOFF)/constraints/
 	cp flow/precoder/bumps.csv $(HANDOFF)/precoder/bumps.csv
 	cp -r $(BUILD)/signoff/precoder/ir $(HANDOFF)/precoder/ir
-	cp doc/ir_report.rst doc/pictures/ir_drop.png $(HANDOFF)/precoder/
+	$(MAKE) ir-report IR_REPORT_RUN="$(or $(IR_REPORT_RUN),in build/signoff)" \
+		IR_REPORT_OUT=$(HANDOFF)/precoder/ir_report.rst IR_REPORT_PICTURE=$(HANDOFF)/precoder/ir_drop.png
 	ls -R $(HANDOFF)
 	$(MAKE) handoff-checks
