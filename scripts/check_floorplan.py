@@ -2,6 +2,7 @@
 """Hold a partition's DEF to its floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -280,9 +281,18 @@ def main():
         misses.append(f"scan chains are unbalanced: {lengths}")
     if scan_flops - stitched:
         misses.append(f"{len(scan_flops - stitched)} scan flops are on no chain")
-    plain = [name for name, (master, _) in components.items() if master.startswith("DFF")]
+    # a flop with an asynchronous clear has no scan twin in the kit, and only the reset's pin register may be one
+    plain = [name for name, (master, _) in components.items() if master.startswith("DFF") and not master.startswith("DFFASR")]
     if plain:
         misses.append(f"{len(plain)} flops have no scan twin, such as {plain[0]}")
+    cleared = [name for name, (master, _) in components.items() if master.startswith("DFFASR")]
+    allowed = tcl_list(settings.get("scan_cleared", ""))
+    for name in cleared:
+        if not any(fnmatch.fnmatchcase(name, pattern) for pattern in allowed):
+            misses.append(f"flop {name} has an asynchronous clear, which the settings do not allow")
+    for pattern in allowed:
+        if not any(fnmatch.fnmatchcase(name, pattern) for name in cleared):
+            misses.append(f"no flop with an asynchronous clear matches {pattern}")
 
     return report(misses)
 
