@@ -162,8 +162,9 @@ precoder-routed: $(BUILD)/precoder/final.def $(BUILD)/precoder/final.gds
 # whose levels check reads the partition's run, and the project's own checks
 .PHONY: signoff signoff-partition signoff-precoder own-checks
 signoff: signoff-precoder own-checks
-# RELEASE=1 runs both levels against the release bars
-SIGNOFF_FULL = --record $(if $(RELEASE),--release)
+# a run records its figures in runs/signoff.csv; RELEASE=1 instead holds both levels to the release
+# bars, which compare the figures with that committed record
+SIGNOFF_FULL = $(if $(RELEASE),--release,--record)
 signoff-partition: partition-final partition-abstract
 	$(call signoff_run,partition,partition) $(SIGNOFF_FULL)
 # the top's full run has been seen through in memory at six jobs (run t11)
