@@ -22,8 +22,6 @@ partition_SCAN_OUTPUTS := scan_out
 # synthesis aims 5% inside the period, since the solver's multipliers lost
 # 40 to 60 ps to placement at no margin (runs p09 and p10)
 $(BUILD)/partition/synth/precoder_partition.v: SYNTH_MARGIN = 0.05
-# the reset's pin register is cleared asynchronously, and the kit's one flop with a clear is that one
-$(BUILD)/partition/synth/precoder_partition.v: SYNTH_DONT_USE := $(filter-out DFFASRHQNx1_*,$(SYNTH_DONT_USE))
 partition_GOALS := partition-abstract
 # the views are written from the routed and extracted partition
 partition_ABSTRACT_STAGE := 8_final

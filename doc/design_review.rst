@@ -147,9 +147,10 @@ has a fix in the specification and a test or run that covers it.
        reset early and runs on random state (gate-level runs from one of
        four random starts, at both netlists).
      - serious
-     - The column reset registers and each partition's pin register are
-       cleared with the core reset, which asserts at once, and release one
-       edge apart (interface manual, Resets).
+     - The column reset registers are cleared by ``rst_n`` directly, as the
+       synchronizers are, and each partition takes its ``rst_n`` without a
+       register of its own, so every partition is in reset at each ``clk``
+       edge at which ``rst_n`` is low (interface manual, Resets).
      - four-state check at both levels, on RTL and netlists: every
        partition's ``rst_n`` low at each ``clk`` edge with ``rst_n`` low;
        the sign-off tool's gate-level runs from random starts

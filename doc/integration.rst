@@ -194,8 +194,7 @@ and leaves at ``scan_out[k]``. Each ``clk`` chain holds 6,341 or 6,342
 flip-flops, 5,524 of them in one partition's chain, and chain 16 holds 271,
 so a full load takes 6,342 shift cycles (63.4 us at 100 MHz). The
 ``tap_tck`` domain and the registers with an asynchronous clear (the reset
-synchronizers, the column reset registers and each partition's reset pin
-register) are not scanned, and ``tap_trst_n`` is held low throughout scan
+synchronizers and the column reset registers) are not scanned, and ``tap_trst_n`` is held low throughout scan
 test. A chain may invert between its ``scan_in`` and
 ``scan_out``, so the chain order delivered with the netlist gives each
 chain's polarity.

@@ -321,10 +321,10 @@ Each of the three domains can be reset alone.
        synchronizer, so a controller that holds TMS high at release and
        then clocks TMS = 0, 1, 0, 0 reaches Shift-DR.
 
-Every register on a reset's way from its port takes the assertion at once,
-without a clock, so no domain and no partition leaves reset while its port's
-reset is low, whatever state the registers started in. Release is
-synchronous. The table counts rising edges of the domain's clock after the
+Every register on a reset's way from its port is cleared by the port itself,
+without a clock, and each partition takes its ``rst_n`` as a synchronous
+reset, so no domain and no partition leaves reset while its port's reset is
+low, whatever state the registers started in. Release is synchronous. The table counts rising edges of the domain's clock after the
 port is released, for a release that meets the first synchronizer stage's
 recovery time; otherwise each release comes one edge later.
 
@@ -344,8 +344,8 @@ recovery time; otherwise each release comes one edge later.
      - ``rst_n`` of partitions 0 and 1, 2 and 3, 4 and 5, 6 and 7
      - 3, 4, 5 and 6
    * - ``rst_n``
-     - a partition's own logic, behind its pin register
-     - one edge after the partition's ``rst_n``
+     - a partition's own logic
+     - with the partition's ``rst_n``
    * - ``apb_presetn``
      - APB registers (``apb_pclk``)
      - 2
@@ -354,7 +354,9 @@ recovery time; otherwise each release comes one edge later.
      - no register, as above
 
 Partitions 2k and 2k + 1 sit in column k, and each column's reset register
-passes the core reset one cycle further east, beside the deal bus. In scan
+passes the core reset one cycle further east, beside the deal bus. The
+column registers are cleared by ``rst_n`` directly, as the synchronizers
+are. In scan
 test mode the synchronizers are bypassed and ``rst_n`` reaches the core
 domain directly.
 

@@ -1416,8 +1416,12 @@ One change followed the freeze, before any layout was handed off, and the
 freeze was declared again on it. The top's gate-level runs failed from one
 random start (run t11) because the register that carries the core reset to
 each column had no reset, so a partition could leave reset while ``rst_n``
-was low. The column reset registers and each partition's pin register are
-now cleared with the core reset (design review, case 18). The change was
-made in the RTL rather than as an ECO patch because both levels are rebuilt
-from it and signed off again in full (run s01). Every later change to
+was low. The column reset registers are now cleared by ``rst_n`` directly,
+as the synchronizers are, and each partition takes its ``rst_n`` without a
+pin register (design review, case 18). A first version that cleared the
+column registers from the synchronized reset, and gave each partition a
+pin register with a clear, still failed from random starts (run s01),
+because a register whose clear starts low sees no edge in simulation. The
+change was made in the RTL rather than as an ECO patch because both levels
+are rebuilt from it and signed off again in full (run s03). Every later change to
 ``rtl/`` is an ECO with a patch of its own.

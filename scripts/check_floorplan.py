@@ -281,7 +281,7 @@ def main():
         misses.append(f"scan chains are unbalanced: {lengths}")
     if scan_flops - stitched:
         misses.append(f"{len(scan_flops - stitched)} scan flops are on no chain")
-    # a flop with an asynchronous clear has no scan twin in the kit, and only the reset's pin register may be one
+    # a flop with an asynchronous clear has no scan twin in the kit, so the settings name each that may stay off
     plain = [name for name, (master, _) in components.items() if master.startswith("DFF") and not master.startswith("DFFASR")]
     if plain:
         misses.append(f"{len(plain)} flops have no scan twin, such as {plain[0]}")

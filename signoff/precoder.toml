@@ -103,13 +103,13 @@ from = ["apb_presetn"]
 to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 reason = "the APB reset's synchronizer"
 
-# the synchronizers assert their output at once, through the flops' clear, and release it on a clock
-# edge; the domains' flops take that reset synchronously, and the column reset registers and the
-# partitions' pin registers take it through clears of their own, so only its assertion arrives unclocked
+# the synchronizers and the column reset registers assert their output at once, through the flops' clear,
+# and release it on a clock edge; the domains' flops and the partitions take that reset synchronously, so
+# only its assertion arrives unclocked
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "apb_presetn"]
-reason = "assertion passes through the synchronizers' asynchronous clear to the synchronous resets of their domains, and through the clk domain's reset to the clears of the column reset registers and the partitions' pin registers; it holds for at least two cycles of the domain's clock, and release is synchronized"
+reason = "assertion passes through the asynchronous clears of the synchronizers and of the column reset registers to the synchronous resets of their domains and of the partitions; it holds for at least two cycles of the domain's clock, and release is synchronized, since each column register's D still holds the cleared value when the port is released"
 
 [[crossing]]
 scheme = "other"

@@ -176,7 +176,7 @@ module four_state_tb;
     rst_n = level;
   endtask
 
-  // the pin register clears the partition at once, so its outputs are idle from the second edge
+  // the partition takes rst_n as a synchronous reset, so its outputs are idle from the second edge
   task automatic check_in_reset();
     in_reset("deal_ready", deal_ready, 2);
     in_reset("merge_valid", merge_valid, 2);

@@ -40,7 +40,7 @@ set_output_delay {*}$outside -max 750 [get_ports {merge_valid merge_data* merge_
 set_output_delay {*}$outside -min 0 [get_ports {merge_valid merge_data* merge_user* merge_rbg* merge_row*}]
 
 # reset, status and memory test
-# rst_n also clears the reset's pin register, whose release is timed as recovery and removal in this budget
+# rst_n resets the partition's registers directly, since the top releases it from a register of its own
 set_input_delay {*}$outside -max 750 [get_ports {rst_n bist_start}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n bist_start}]
 set_output_delay {*}$outside -max 750 [get_ports {status_* bist_done bist_fail*}]

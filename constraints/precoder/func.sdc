@@ -72,9 +72,9 @@ set_output_delay {*}$outside -max 16000 [get_ports tap_tdo]
 set_output_delay {*}$outside -min 0 [get_ports tap_tdo]
 
 # resets
-# rst_n is asynchronous. It clears the synchronizers that release it and, through their clears, the column
-# reset registers and the partitions' pin registers, so its assertion is bounded by one clk period.
-# Their release is launched by the synchronizer on clk and timed as recovery and removal.
+# rst_n is asynchronous. It clears the synchronizers that release it and the column reset registers that
+# pass the core reset to the partitions, so its assertion is bounded by one clk period. Their release
+# meets a cleared value at D, as in a synchronizer, so it needs no recovery bound of its own.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1250
 # removal from the port is no concern, since the synchronizers' first stage may go metastable
 set_false_path -hold -from [get_ports rst_n]

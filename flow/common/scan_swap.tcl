@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
     [$scan findITerm SE] connect $enable
     incr swapped
 }
-# the reset's pin register keeps its asynchronous clear, which no scan flop of the kit has
+# a flop with an asynchronous clear keeps it, since no scan flop of the kit has one
 set kept {}
 set left 0
 foreach inst [$block getInsts] {

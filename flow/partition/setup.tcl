@@ -68,8 +68,6 @@ set scan_enable_port scan_en
 set scan_outputs {scan_out*}
 # first flop of a two-stage synchronizer
 set scan_no_chain_end {*.stage1}
-# the reset's pin register keeps its asynchronous clear, so it stays off the chains
-set scan_cleared {core_rst_n*}
 
 # placement and repair
 set port_buffer BUFx4_ASAP7_75t_L

@@ -45,14 +45,9 @@ module precoder_partition #(
   logic [15:0]  cfg_floor_q;
   logic         bist_start_q;
 
-  // the reset's pin register asserts with rst_n and releases on the next edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_rst_n <= 1'b0;
-    end else begin
-      core_rst_n <= 1'b1;
-    end
-  end
+  // the top releases rst_n from a register of its own, so the reset needs no pin register here,
+  // and it holds every register from the first edge whatever state they start in
+  assign core_rst_n = rst_n;
 
   always_ff @(posedge clk) begin
     deal_valid_q <= deal_valid;

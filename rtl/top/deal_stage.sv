@@ -3,6 +3,7 @@ module deal_stage #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         clear_n,
 
   // from the west
   input  logic         reset_in_n,
@@ -42,10 +43,10 @@ module deal_stage #(
   localparam logic [2:0] NORTH = 3'(2 * COLUMN + 1);
 
   // column reset
-  // cleared together with the core reset, so that no partition leaves reset while rst_n is low,
-  // and released one cycle behind the previous column
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // cleared straight from the reset port, as the synchronizers are, so that no partition leaves reset
+  // while the port is low, and released one cycle behind the previous column
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       reset_out_n <= 1'b0;
     end else begin
       reset_out_n <= reset_in_n;

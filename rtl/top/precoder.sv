@@ -409,6 +409,7 @@ module precoder (
   ) u_deal_stage_0 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .clear_n(rst_n),
     .reset_in_n(stage_reset_n[0]),
     .in_valid(stage_valid[0]),
     .in_partition(stage_partition[0]),
@@ -443,6 +444,7 @@ module precoder (
   ) u_deal_stage_1 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .clear_n(rst_n),
     .reset_in_n(stage_reset_n[1]),
     .in_valid(stage_valid[1]),
     .in_partition(stage_partition[1]),
@@ -477,6 +479,7 @@ module precoder (
   ) u_deal_stage_2 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .clear_n(rst_n),
     .reset_in_n(stage_reset_n[2]),
     .in_valid(stage_valid[2]),
     .in_partition(stage_partition[2]),
@@ -511,6 +514,7 @@ module precoder (
   ) u_deal_stage_3 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .clear_n(rst_n),
     .reset_in_n(stage_reset_n[3]),
     .in_valid(stage_valid[3]),
     .in_partition(stage_partition[3]),
