@@ -41,3 +41,7 @@ c03,both,ci from a clean clone with coverage and routed views (1831 s),,,,,,
 t11,precoder,full sign-off in two runs (gatesim and levels FAIL; record not run),0.149,0.000,0.009,0,0,205469
 p19,partition,bench coverage gatesim mutants on the frozen RTL and bench: passed,,,,,,20416
 p20,partition,full run repeated on the frozen RTL (25 checks passed; power ir record unfinished at landing),0.043,0.000,0.008,0,0,20416
+s01,both,clean make signoff on the first reset change (partition FAIL: rtl sync/rst_n; top gatesim 12 of 24 in a separate run),0.047,0.000,0.008,0,0,20416
+c04,both,ci from a clean clone under load (1829 s; FAIL: floorplan check on the partition's pin register),,,,,,
+b01,precoder,block BIST and TAP on the final netlists of s01: 10 of 10 runs passed,,,,,,
+h01,precoder,hand-off read-back on the t11 views: LEF liberty GDS checks met,,,,,,
