@@ -20,7 +20,13 @@ set ::clock_tree_built 1
 read_strict_sdc $abstract_sdc
 foreach port $test_controls { unset_case_analysis [get_ports $port] }
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+if {[file exists $build/final.spef] && $::env(STAGE) eq "8_final"} {
+    read_spef $build/final.spef
+} else {
+    # a placed partition, as CI's early check of the top reads it, has no tree and estimated wires
+    source $kit/setRC.tcl
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$corner.lib
 if {$corner eq "SS"} {
