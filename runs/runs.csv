@@ -45,3 +45,5 @@ s01,both,clean make signoff on the first reset change (partition FAIL: rtl sync/
 c04,both,ci from a clean clone under load (1829 s; FAIL: floorplan check on the partition's pin register),,,,,,
 b01,precoder,block BIST and TAP on the final netlists of s01: 10 of 10 runs passed,,,,,,
 h01,precoder,hand-off read-back on the t11 views: LEF liberty GDS checks met,,,,,,
+c05,both,ci from a clean clone (FAIL: partition views of the placed partition looked for a SPEF),,,,,,
+c06,both,ci from a clean clone: passed in 1053 s under the load of a sign-off run,,,,,,
