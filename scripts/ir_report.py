@@ -83,7 +83,8 @@ def read_voltages(path, rail, supply):
 def read_solver_log(path):
     text = need(path).read_text()
     found = {}
-    for key, label in (("watts", "Total power"), ("supply", "Supply voltage"), ("worst", "Worstcase voltage")):
+    for key, label in (("watts", "Total power"), ("supply", "Supply voltage"), ("worst", "Worstcase voltage"),
+                       ("drop", "Worstcase IR drop")):
         match = re.search(rf"^{label}\s*:\s*(\S+)\s*[WV]$", text, re.M)
         if not match:
             raise InputError(f"{path}: no line '{label}'")
@@ -191,7 +192,7 @@ def level(folder, name):
         pins = read_voltages(folder / "ir" / f"{rail}.voltage.csv", rail, supply)
         worst = max(pins, key=lambda pin: pin[0])
         # the solver's log rounds to three digits, so a larger gap means the files are from different runs
-        logged = supply - log["worst"] if rail == "VDD" else log["worst"]
+        logged = log["drop"]
         if abs(logged - worst[0]) > 0.006 * max(logged, worst[0]) + 1e-5:
             raise InputError(f"{folder}/ir/{rail}: the log's worst drop {logged * 1e3:.3g} mV differs from the voltage file's {worst[0] * 1e3:.3g} mV")
         result["rails"][rail] = {"supply": supply, "watts": log["watts"], "pins": pins, "worst": worst, "places": worst_places(pins)}
