@@ -220,6 +220,8 @@ while the DFT streams.
 Status
 ------
 
-The block is not signed off. The README gives the state of each sign-off
-check, and ``signoff/pending`` lists every check that fails, with its
-figure.
+The block is signed off on run s03: one ``make signoff`` from a clean
+checkout gave SIGNOFF PASS at the partition and at the top, and the
+project's own checks passed. ``signoff/pending`` is empty. The README gives
+each target against that run's figures. Release 1.0, the same run against
+the sign-off tool's release bars, has not been made yet.

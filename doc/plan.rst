@@ -1104,17 +1104,17 @@ shows too little.
      - power in the window
      - static drop at peak power
      - share
-   * - partition (run p18)
-     - 22.8 mW, of which the SRAMs 7.63 mW
-     - 0.27% (1.92 mV)
+   * - partition (run s03)
+     - 22.5 mW, of which the SRAMs 7.6 mW
+     - 0.24% VDD (1.67 mV), 0.26% VSS (1.81 mV)
      - 0.6%
-   * - top, partitions counted with their own run's power (run t11)
-     - 18.1 mW of the top's own cells, about 200 mW with the partitions
-     - 1.01% VDD (7.05 mV), 0.81% VSS (5.68 mV)
+   * - top, partitions counted with their own run's power (run s03)
+     - 18.1 mW of the top's own cells, about 198 mW with the partitions
+     - 1.00% VDD (6.98 mV), 0.80% VSS (5.63 mV)
      - 1.8%
 
-The two levels' drops add to 1.28% at the peak, 1.6% at 1.25 times the
-peak, against 3%.
+The two levels' drops add to 1.24% at the peak, 1.55% at 1.25 times the
+peak, against 3% (the IR report, made from run s03).
 
 SRAM power
 ~~~~~~~~~~
@@ -1413,7 +1413,7 @@ inputs from the top's scan inputs in the RTL (run t11). From the freeze on, CI a
 tool's coverage check at both levels.
 
 One change followed the freeze, before any layout was handed off, and the
-freeze was declared again on it. The top's gate-level runs failed from one
+freeze was declared again on it, at commit 3151352. The top's gate-level runs failed from one
 random start (run t11) because the register that carries the core reset to
 each column had no reset, so a partition could leave reset while ``rst_n``
 was low. The column reset registers are now cleared by ``rst_n`` directly,

@@ -9,8 +9,10 @@ every flip-flop (seeds 1 and 2). A monitor bound to every SRAM instance
 counts the addresses written and read while its partition's ``bist_start``
 is high, after the first reset.
 
-The netlists are those of the clean run s01 (commit 094f775). The runs took
-under two minutes on 8 threads.
+The netlists below are those of the clean run s01 (commit 094f775), on
+the first version of the reset change. The runs took under two minutes on
+8 threads. ``make signoff`` of run s03 ran the same check on its final
+netlists, with the final reset tree, and all 10 runs passed there too.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,8 @@ h01: reading the hand-off views back
 
 The hand-off checks read the views as the chip's integrator would. They
 were written against the views of the t11 layout and seen to fail once on
-a bad copy of each view.
+a bad copy of each view. ``make handoff`` on the build of run s03 then
+built every view and passed all four checks (runs/s03_clean_signoff.rst).
 
 .. list-table::
    :header-rows: 1

@@ -47,3 +47,5 @@ b01,precoder,block BIST and TAP on the final netlists of s01: 10 of 10 runs pass
 h01,precoder,hand-off read-back on the t11 views: LEF liberty GDS checks met,,,,,,
 c05,both,ci from a clean clone (FAIL: partition views of the placed partition looked for a SPEF),,,,,,
 c06,both,ci from a clean clone: passed in 1053 s under the load of a sign-off run,,,,,,
+s03,both,clean make signoff: SIGNOFF PASS at the partition and the top; own checks passed (10047 s),0.164,0.000,0.012,0,0,205469
+s03,partition,the same run's partition: SIGNOFF PASS,0.038,0.000,0.006,0,0,20416

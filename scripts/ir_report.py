@@ -368,11 +368,13 @@ def place_rows(run):
 
 def verdict(run, label):
     report = run["report"]
+    # the build folder may lie anywhere, so the document names the run's folder inside it
+    shown = "build/signoff/" + run["folder"].name
     if report is None:
-        return f"The {label}'s run (``{run['folder']}``) wrote no report.json, so its figures are read from its files alone."
+        return f"The {label}'s run (``{shown}``) wrote no report.json, so its figures are read from its files alone."
     ran = [name for name in ("power", "ir") if name in report["checks"]]
     states = " and ".join(f"{name} {report['checks'][name]['status']}" for name in ran) or "neither power nor ir ran"
-    return f"The {label}'s run (``{run['folder']}``) has the verdict {report.get('verdict', 'unknown')}, with {states}."
+    return f"The {label}'s run (``{shown}``) has the verdict {report.get('verdict', 'unknown')}, with {states}."
 
 
 def document(args, partition, top, srams, copies, die, macro, highest):
