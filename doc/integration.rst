@@ -81,19 +81,19 @@ figures of the block.
      - measured
    * - insertion delay, ``clk`` pin to any flip-flop
      - 590 ps
-     - 450 ps at SS, 336 ps at TT, 272 ps at FF
+     - 439 ps at SS, 330 ps at TT, 269 ps at FF
    * - skew across the block
      - 100 ps
-     - 39 ps at SS, 34 ps at TT, 32 ps at FF
+     - 28 ps at SS, 25 ps at TT, 25 ps at FF
    * - spine flip-flops' insertion
      - 
-     - 416 to 448 ps at SS
+     - 412 to 436 ps at SS
    * - insertion, ``apb_pclk`` and ``tap_tck`` pins to their flip-flops
      - 
-     - 165 to 167 ps and 191 to 193 ps at SS
+     - 166 to 168 ps and 186 to 187 ps at SS
 
 The figures come from the flat timing of both levels' final netlists and
-parasitics in every mode (run s01).
+parasitics in every mode (run s03).
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The chip's registers on these paths

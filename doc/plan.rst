@@ -1022,38 +1022,38 @@ few ps).
 .. list-table::
    :header-rows: 1
 
-   * - figure, flat routed design (run s01)
+   * - figure, flat routed design (run s03)
      - limit
      - SS
      - TT
      - FF
    * - ``clk`` pin to any flip-flop
      - 590 ps
-     - 449.7 ps
-     - 335.9 ps
-     - 272.4 ps
+     - 439.1 ps
+     - 330.2 ps
+     - 269.4 ps
    * - partition ``clk`` pin to its flip-flops, worst partition
      - 350 ps
-     - 199.5 ps
-     - 149.1 ps
-     - 122.3 ps
+     - 204.3 ps
+     - 152.4 ps
+     - 123.6 ps
    * - skew within a partition, worst partition
      - 80 ps
-     - 20.1 ps
-     - 16.1 ps
-     - 15.8 ps
+     - 22.1 ps
+     - 17.9 ps
+     - 16.0 ps
    * - skew across the hierarchy
      - 100 ps
-     - 38.7 ps
-     - 33.5 ps
-     - 32.1 ps
+     - 27.6 ps
+     - 25.1 ps
+     - 24.8 ps
 
 The figures are the same in the three modes, since the modes change no
 clock path. On the layout of run t11 they were 422.9, 196.8, 27.0 and
 36.6 ps at SS (run t10). The rebuilt layout after the reset change of case
-18 has a spine that the tree reaches at 416 to 448 ps at SS, so the block's
-insertion grew by 27 ps. The skew across the hierarchy rose by 2.1 ps and
-that within a partition fell by 6.9 ps.
+18 has a spine that the tree reaches at 412 to 436 ps at SS, so the block's
+insertion grew by 16 ps, while the skew across the hierarchy fell by 9 ps
+and that within a partition by 5 ps.
 
 Power
 -----
