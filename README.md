@@ -48,6 +48,7 @@ extracted parasitics and 5% OCV, in the worst mode.
 | skew across the hierarchy | at most 100 ps | 28 ps (SS) | s03, own script |
 | static IR drop, partition, at peak power | 0.6% share of 2.4% | 0.26% VSS (1.81 mV), 0.24% VDD | s03 |
 | static IR drop, top, fed at the bumps | 1.8% share of 2.4% | 1.00% VDD (6.98 mV), 0.80% VSS (5.63 mV) | s03 |
+| static IR drop, block, at 1.25 times peak | at most 3% of 0.7 V per rail | 1.55% VDD (10.8 mV), 1.33% VSS (9.3 mV), the levels' worst drops added | s03, doc/ir_report.rst |
 | power in the peak window | | partition 22.5 mW (SRAMs 7.6 mW, an estimate); top's own cells 18.1 mW | s03 |
 | memory BIST and TAP on the final netlists | pass | 10 of 10 runs (5 runs, 2 random starts), all 32 SRAMs tested | s03, own script |
 | partition utilization at floorplan | 54% | 53.6% (61.4% routed) | s03, own script |
