@@ -220,8 +220,27 @@ while the DFT streams.
 Status
 ------
 
-The block is signed off on run s03: one ``make signoff`` from a clean
-checkout gave SIGNOFF PASS at the partition and at the top, and the
-project's own checks passed. ``signoff/pending`` is empty. The README gives
-each target against that run's figures. Release 1.0, the same run against
-the sign-off tool's release bars, has not been made yet.
+The block is signed off, and release 1.0 is tagged ``v1.0`` on commit
+8695e8e. One ``make signoff RELEASE=1`` from a clean checkout of that
+commit (run s04) gave SIGNOFF PASS at the partition and at the top against
+the sign-off tool's release bars, the project's own checks passed, and
+``make handoff`` built every view and read them back. ``signoff/pending``
+is empty. Every figure of run s04 equals that of run s03, the first clean
+build of this layout. The README gives each target against these
+figures.
+
+The following are not covered by that sign-off and stay with the chip
+team:
+
+- The SRAM has no layout in the kit, so its 32 cells in the block GDS are
+  empty, and DRC and LVS take it by its LEF pins. The chip's own SRAM
+  layout must fill them.
+- The SRAM's Liberty has a typical view only, which sign-off times at SS
+  and FF with a 10% derate. The SRAM's timing there, the 2.5 mW of each
+  active SRAM, and the power and IR drop that rest on them are estimates.
+- The sign-off DRC of the kit's flow deck reads a sample of the die (415
+  of the top's 2,074 windows of 10 um, 45 of the partition's 225), and it
+  leaves out rules that stock blocks also break.
+- The kit's deck has no antenna rules, so no antenna check was made.
+- The block BIST and TAP runs on the final netlists simulate without cell
+  delays, since timing is signed off by the timer.

@@ -1114,7 +1114,8 @@ shows too little.
      - 1.8%
 
 The two levels' drops add to 1.24% at the peak, 1.55% at 1.25 times the
-peak, against 3% (the IR report, made from run s03).
+peak, against 3% (the IR report, made from run s04, whose figures equal
+those of run s03).
 
 SRAM power
 ~~~~~~~~~~
