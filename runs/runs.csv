@@ -52,3 +52,4 @@ s03,partition,the same run's partition: SIGNOFF PASS,0.038,0.000,0.006,0,0,20416
 s04,both,release 1.0: clean make signoff RELEASE=1 of commit 8695e8e: SIGNOFF PASS at the partition and the top; own checks passed (10456 s); tagged v1.0,0.164,0.000,0.012,0,0,205469
 s04,partition,the same run's partition: SIGNOFF PASS at the release,0.038,0.000,0.006,0,0,20416
 h02,precoder,hand-off read-back on the s04 views: LEF liberty GDS checks met (103 s),,,,,,
+c07,both,ci from a clean clone of the release documents (commit c685abe): passed in 1168 s,,,,,,

@@ -96,7 +96,8 @@ It runs the sign-off tool's lock, design, bench, coverage and mutation
 checks at both levels, the partition's flow through scan stitch with an
 equivalence check of that netlist against the RTL, the early sign-off check
 of the constraints at both levels (the top's on partition views written
-from the placed partition), and the floorplan check. It passed in 17.5 minutes on 15 cores, beside a sign-off run (run c06).
+from the placed partition), and the floorplan check. It passed in 19.5
+minutes on 15 cores from a clean clone of commit c685abe (run c07).
 
 `make signoff` runs outside CI. From a clean checkout it takes both levels
 to GDS, runs the full sign-off at the partition and then at the top, each
