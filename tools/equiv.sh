@@ -13,8 +13,16 @@ for lib in $SYNTH_LIBS $macro_libs; do libs+=(--lib "$(realpath "$lib")"); done
 liberty=$(for lib in $SYNTH_LIBS $macro_libs; do printf "'%s', " "$(realpath "$lib")"; done)
 removes=()
 for port in $scan_outputs; do removes+=(--remove-port "$port"); done
+boxes=()
+for module in ${EQUIV_BLACKBOXES:-}; do boxes+=(--blackbox "$module"); done
 sources=()
 for file in $rtl; do sources+=("$(realpath "$file")"); done
+clocks=(${EQUIV_CLOCKS:-clk})
+clock_list=$(printf "'%s', " "${clocks[@]}")
+clock_list=${clock_list%, }
+# with several clocks the control rule can't be kept, so glitches and crossings go unchecked there
+several=()
+if [ ${#clocks[@]} -gt 1 ]; then several=("control_rule: off"); fi
 
 # a copy of a netlist whose scan outputs are wires
 strip_ports() {
@@ -31,7 +39,7 @@ PYTHON
 }
 
 job() {
-    local dir=$1 golden=$2 candidate=$3
+    local dir=$1 golden=$2 candidate=$3 constants=${constants:-}
     shift 3
     cat > "$dir/job.yaml" <<YAML
 input_paths:
@@ -40,8 +48,8 @@ input_paths:
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${liberty%, }]
-clock: ['clk']
-constants: {scan_en: 0}
+clock: [$clock_list]
+constants: {scan_en: 0${constants:-}}
 ignored_cells: ['TAPCELL_*']
 threads: ${THREADS:-4}
 budget_wall_s: ${EQUIV_BUDGET:-1800}
@@ -57,24 +65,26 @@ YAML
 
 # the RTL against the synthesized netlist
 mkdir -p "$work/synthesis/in"
-gatesyn ref --top "$top" "${libs[@]}" "${removes[@]}" --findings "$work/synthesis/in/ref.found" \
+gatesyn ref --top "$top" "${libs[@]}" "${boxes[@]}" "${removes[@]}" --findings "$work/synthesis/in/ref.found" \
     -o "$work/synthesis/in/ref.v" "${sources[@]}" > "$work/synthesis/ref.log" 2>&1
 cp "$work/synthesis/in/ref.v.boxes" "$work/synthesis/in/boxes"
 strip_ports "$synth" "$work/synthesis/in/net.v"
-cp -r "$(dirname "$synth")/stages" "$work/synthesis/in/stages"
+cp -r "$(dirname "$synth")/hints" "$work/synthesis/in/hints"
 # an x of the RTL (a read past an end) lets any value pass only where the findings show one
 golden_x=free
 grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/synthesis/in/ref.found" && golden_x=dont_care
 job "$work/synthesis" ref.v net.v "mode: replace" "golden_x: $golden_x" "coarse_cells: true" \
-    "reset: {${EQUIV_RESET:-rst_n: 0}}" "reset_cycles: ${EQUIV_RESET_CYCLES:-3}" "hints: ['in/stages']"
+    "reset: {${EQUIV_RESET:-rst_n: 0}}" "reset_cycles: ${EQUIV_RESET_CYCLES:-3}" "hints: ['in/hints']" "${several[@]}"
 
 # the synthesized netlist against the layout's: scan swap, stitch and repair keep every register's name.
 # the stitched chain gives each flop a reader on SI that the synthesized netlist lacks, which the
 # pulse guard takes for a hazard although scan_en holds every SE low, so the guard is off here
-# and stays on for the RTL job
+# and stays on for the RTL job. The scan swap also puts the test enable of each clock gate that
+# synthesis added on test_mode, where synthesis tied it low, so the two netlists are compared
+# in functional mode, with test_mode at 0; the scan flush runs the layout's netlist in test mode.
 mkdir -p "$work/layout/in"
 cp "$work/synthesis/in/boxes" "$work/layout/in/boxes"
 cp "$work/synthesis/in/net.v" "$work/layout/in/synth.v"
 strip_ports "$netlist" "$work/layout/in/layout.v"
-job "$work/layout" synth.v layout.v "registers: paired" "control_rule: off"
+constants=", test_mode: 0" job "$work/layout" synth.v layout.v "registers: paired" "control_rule: off"
 echo "golden_x: $golden_x"

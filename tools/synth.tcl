@@ -47,6 +47,12 @@ foreach parameter [setting SYNTH_PARAMETERS] {
 read_rtl {*}$rtl_options {*}[setting SYNTH_RTL]
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
 
+# registers that hold their value behind a load enable get a clock gate of the library in place of the
+# enable's multiplexer; the layout's scan swap puts each such gate's test enable on test_mode
+if {[setting SYNTH_CLOCK_GATE] ne ""} {
+    set_clock_gating -cells [setting SYNTH_CLOCK_GATE]
+}
+
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
 
 report_results > $out/results.txt
@@ -55,4 +61,6 @@ report_checks -path_count 20 > $out/paths.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_self_check > $out/self_check.txt
 write_register_record $out/registers.tsv
+# the equivalence check reads the gated registers' hints beside the stages
+write_hints $out/hints
 write_netlist $out/$top.v

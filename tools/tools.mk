@@ -23,7 +23,10 @@ SYNTH_DONT_USE ?= DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFFL* SDF* DHL* DLL* *x1p*_A
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 # share by which paths between registers are built longer than the constraints ask
 SYNTH_MARGIN ?=
-SYNTH_ENV = SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_MARGIN="$(SYNTH_MARGIN)"
+# the integrated clock gate that synthesis puts before registers with a load enable, as the RTL's wrapper has
+SYNTH_CLOCK_GATE ?= ICGx2_ASAP7_75t_L
+SYNTH_ENV = SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_MARGIN="$(SYNTH_MARGIN)" \
+	SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)"
 
 # place and route
 PNR := laypnr
