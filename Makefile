@@ -123,9 +123,16 @@ $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 check-floorplan: $(BUILD)/partition/5_detail_place.def
 	python3 scripts/check_floorplan.py --level partition --def $<
 
+# each level's stitched netlist against its synthesized one, and that against the RTL; the top's
+# partitions are compared at their pins
+.PHONY: partition-equiv precoder-equiv
 partition-equiv: $(BUILD)/partition/4_scan_stitch.odb
 	$(EQUIV_RUN) $(BUILD)/partition/equiv $(partition_TOP) $(BUILD)/partition/4_scan_stitch.v \
 		$(call synth_netlist,partition) "$(call synth_rtl,partition)" "$(partition_MACRO_LIBS)" "$(partition_SCAN_OUTPUTS)"
+precoder-equiv: $(BUILD)/precoder/4_scan_stitch.odb
+	EQUIV_CLOCKS="clk apb_pclk tap_tck" EQUIV_RESET="rst_n: 0, apb_presetn: 0, tap_trst_n: 0" EQUIV_BLACKBOXES="$(precoder_BLACKBOXES)" \
+		$(EQUIV_RUN) $(BUILD)/precoder/equiv $(precoder_TOP) $(BUILD)/precoder/4_scan_stitch.v \
+		$(call synth_netlist,precoder) "$(call synth_rtl,precoder)" "$(precoder_MACRO_LIBS)" "$(precoder_SCAN_OUTPUTS)"
 
 # sign-off
 # each run writes to its own folder, since a run empties its folder first
@@ -163,10 +170,12 @@ signoff: signoff-precoder own-checks
 # a run records its figures in runs/signoff.csv; RELEASE=1 instead holds both levels to the release
 # bars, which compare the figures with that committed record
 SIGNOFF_FULL = $(if $(RELEASE),--release,--record)
+# the full runs' jobs, as the recorded runs on 15 cores and 47 GB used them; the top's run has been seen
+# through in memory at eight jobs (run s04)
+PARTITION_SIGNOFF_JOBS ?= 12
+PRECODER_SIGNOFF_JOBS ?= 8
 signoff-partition: partition-final partition-abstract
-	$(call signoff_run,partition,partition) $(SIGNOFF_FULL)
-# the top's full run has been seen through in memory at six jobs (run t11)
-PRECODER_SIGNOFF_JOBS ?= 6
+	$(call signoff_run,partition,partition,$(PARTITION_SIGNOFF_JOBS)) $(SIGNOFF_FULL)
 signoff-precoder: signoff-partition precoder-final
 	$(call signoff_run,precoder,precoder,$(PRECODER_SIGNOFF_JOBS)) $(SIGNOFF_FULL)
 own-checks: partition-final precoder-final
@@ -179,7 +188,7 @@ own-checks: partition-final precoder-final
 CI_JOBS ?= 4
 CI_MUTANT_JOBS ?= 5
 CI_MUTANTS ?= $(foreach level,$(LEVELS),$(level)-mutants)
-CI_STEPS := signoff-lock $(CI_MUTANTS) precoder-early partition-early partition-equiv check-floorplan-placed \
+CI_STEPS := signoff-lock $(CI_MUTANTS) precoder-early partition-early partition-equiv precoder-equiv check-floorplan-placed \
 	$(foreach level,$(LEVELS),$(level)-start)
 
 .PHONY: check-floorplan-placed

@@ -165,6 +165,48 @@ proc check_supplies {} {
     puts "supplies: every pin connected"
 }
 
+# synthesis ties low the test enable of each clock gate that it puts before registers with a load enable;
+# it goes onto test_mode, as in the RTL's clock_gate wrapper, so that every gate is open in test mode
+proc gate_test_enables {} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $::test_mode_port]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} { fail "no net on port $::test_mode_port" }
+    set test_mode_net [$port getNet]
+    set gates 0
+    set moved 0
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE" || [[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
+        incr gates
+        set enable [$inst findITerm SE]
+        set net [$enable getNet]
+        if {$net eq $test_mode_net} continue
+        set driver NULL
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+        }
+        if {$driver eq "NULL" || ![string match TIELO* [[$driver getMaster] getName]] || [llength [$net getBTerms]]} {
+            fail "clock gate [$inst getName] has its test enable on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on a tie to 0"
+        }
+        $enable disconnect
+        $enable connect $test_mode_net
+        dict set ties [$driver getName] $net
+        incr moved
+    }
+    # a tie cell that drove only test enables goes with its net
+    set removed 0
+    dict for {name net} $ties {
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy [$block findInst $name]
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    puts "clock gates: $gates, $moved test enables moved from a tie to $::test_mode_port, $removed tie cells removed"
+}
+
 # figures
 proc utilization {} {
     set block [ord::get_db_block]

@@ -44,6 +44,8 @@ foreach inst [$block getInsts] {
 if {$left} { fail "$left flops have no scan twin" }
 puts "scan: $swapped flops swapped, [llength $kept] kept with an asynchronous clear: $kept"
 
+gate_test_enables
+
 global_connect
 check_supplies
 save_stage 2_scan_swap

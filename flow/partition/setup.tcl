@@ -22,7 +22,7 @@ set utilization 0.54
 set utilization_tolerance 0.02
 # core width and height in um, frozen with the RTL so that the top's outline and bump map hold;
 # empty, the core is sized from the netlist to the utilization
-set core_size {140.508 140.94}
+set core_size {137.538 137.7}
 set aspect_ratio 1.0
 set core_margin 1.08
 set macro_master fakeram_256x64
@@ -64,6 +64,8 @@ set scan_strip 8.0
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
+# the test enable of every clock gate
+set test_mode_port test_mode
 # tied low in the netlist until the chains are stitched
 set scan_outputs {scan_out*}
 # first flop of a two-stage synchronizer

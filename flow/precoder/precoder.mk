@@ -38,7 +38,7 @@ $(BUILD)/precoder/reports/congestion.txt: $(BUILD)/precoder/5_detail_place.odb f
 	LEVEL=precoder FLOW_BUILD=$(BUILD) $(TIME) -o $(@:.txt=.time) $(PNR_RUN) $(PNR_LOG) $(@:.txt=.log) flow/precoder/congestion.tcl > /dev/null
 
 # bump map and the sign-off feed points, made for the block's outline
-PRECODER_DIE := 608.796 337.500
+PRECODER_DIE := 596.754 332.100
 PRECODER_MARGIN := 4.32
 .PHONY: bumps
 bumps:

@@ -49,6 +49,7 @@ puts "scan: $swapped flops swapped"
 dict for {kind names} $kept {
     puts "scan: [llength $names] flops kept as $kind, such as [lrange $names 0 2]"
 }
+gate_test_enables
 
 global_connect
 check_supplies

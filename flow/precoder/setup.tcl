@@ -66,6 +66,8 @@ set scan_strip 8.0
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
+# the test enable of every clock gate
+set test_mode_port test_mode
 # first flop of a two-stage synchronizer
 set scan_no_chain_end {*.stage1$*}
 set scan_balance 0.10
