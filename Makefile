@@ -179,8 +179,8 @@ signoff-partition: partition-final partition-abstract
 signoff-precoder: signoff-partition precoder-final
 	$(call signoff_run,precoder,precoder,$(PRECODER_SIGNOFF_JOBS)) $(SIGNOFF_FULL)
 own-checks: partition-final precoder-final
-	$(MAKE) -k partition-figures precoder-figures partition-scan-flush precoder-scan-flush \
-		partition-four-state precoder-four-state flat-timing block-bist
+	$(MAKE) -k partition-figures precoder-figures partition-clock-gates precoder-clock-gates \
+		partition-scan-flush precoder-scan-flush partition-four-state precoder-four-state flat-timing block-bist
 
 # continuous integration
 # the mutation runs are the longest steps, so they start first with more jobs each; the top's early

@@ -53,3 +53,4 @@ s04,both,release 1.0: clean make signoff RELEASE=1 of commit 8695e8e: SIGNOFF PA
 s04,partition,the same run's partition: SIGNOFF PASS at the release,0.038,0.000,0.006,0,0,20416
 h02,precoder,hand-off read-back on the s04 views: LEF liberty GDS checks met (103 s),,,,,,
 c07,both,ci from a clean clone of the release documents (commit c685abe): passed in 1168 s,,,,,,
+p21,both,clock gating at both levels in a working build: routed partition setup +0.050 hold +0.009; top slack passed; flat +42.5/+8.7 ps; equivalence and own checks passed,0.050,0.000,0.009,0,0,19538
