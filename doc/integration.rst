@@ -59,8 +59,10 @@ sign-off runs of ``make signoff``.
      - ``precoder/precoder_{SS,TT,FF}.spef``,
        ``partition/precoder_partition_{SS,TT,FF}.spef``
    * - SDC
-     - one for each mode: functional, shift, BIST
-     - ``constraints/{func,shift,bist}.sdc``
+     - one for each mode (functional, shift, BIST) and corner, standing
+       alone, written from the layout by ``scripts/handoff_sdc.py``
+       (Clocks)
+     - ``constraints/{func,shift,bist}_{SS,TT,FF}.sdc``
 
 The block's Liberty times the partitions through their own views, so paths
 inside a partition are not in it; the flat timing run of the plan's clock
@@ -98,6 +100,39 @@ parasitics in every mode (run s03).
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The chip's registers on these paths
 should therefore be clocked at that arrival, which the timing models give.
+
+The hand-off SDCs give that arrival as numbers, so that they stand alone in
+the chip's timer. Each clock has two virtual clocks of the same period in
+them, ``clk_launch`` for the input budgets and ``clk_capture`` for the
+output budgets (and alike for ``apb_pclk`` and ``tap_tck``). Their source
+latency is the clock arrival, early and late, at the register that the
+flow's SDC takes as the budgets' reference, the one nearest the mean
+arrival. The timer takes the late arrival for a maximum delay and the early
+one for a minimum delay at inputs and outputs alike, so the capture clock
+carries the two the other way round. The arrival is a latency rather than a
+part of each budget because the reset bounds
+(``set_max_delay -ignore_clock_latency``) reach outputs such as
+``srs_ready`` and ``weight_valid``, where the timer leaves out a latency but
+would keep a delay. Each path exception that names a clock names its two
+virtual clocks too.
+
+The arrival differs by corner, so there is one file for each mode and
+corner (``constraints/func_SS.sdc`` and so on). The block is timed at a
+corner with that corner's file, the block's netlist and the SPEF of the same
+corner, and the files propagate the block's own clocks. The first lines of
+each file name the script, the build, and the netlist and parasitics that
+it was written from. ``make handoff`` writes the files again from each
+layout, and its read-back times every file in a plain OpenSTA session,
+where each port's worst setup and hold slack must be within 1 ps of the
+flow's SDC in the sign-off tool's session.
+
+In shift mode, OpenSTA stops ``clk`` at a clock gate whose output arc
+keeps the kit's ``when`` condition, although the test enable passes the
+clock there. In run s04 this left ``scan_out[3]`` to ``scan_out[6]``
+untimed behind the two corner-turn gates. The files are therefore written
+and read back with that arc of the kit's clock gates taken without its
+condition, as the sign-off timer takes it, and the chip's timer must read
+the cells the same way.
 
 Ports
 -----
@@ -211,7 +246,7 @@ Power
 -----
 
 The block takes its supply from the chip's bump array at 50 um pitch, VDD
-and VSS alternating, 72 bumps over the block (36 a rail), which the bump map
+and VSS alternating, 66 bumps over the block (33 a rail), which the bump map
 places and assigns. Each bump must land on the two M9 rails of its net that
 its 16 um pad covers. Static drop must stay within 3% of 0.7 V on each rail
 at 1.25 times the peak power. The peak is all eight partitions in mapping

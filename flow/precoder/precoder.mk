@@ -67,7 +67,13 @@ handoff: precoder-final precoder-abstract partition-abstract
 	cp $(BUILD)/partition/final.gds $(HANDOFF)/partition/precoder_partition.gds
 	cp $(BUILD)/partition/final.v $(HANDOFF)/partition/precoder_partition.v
 	cp $(BUILD)/partition/abstract/precoder_partition.lef $(BUILD)/partition/abstract/precoder_partition_*.lib $(HANDOFF)/partition/
-	cp constraints/precoder/*.sdc $(HANDOFF)/constraints/
+	python3 scripts/handoff_sdc.py --build $(BUILD) --netlist $(BUILD)/precoder/final.v \
+		--spef '$(BUILD)/signoff/precoder/parasitics/{corner}.spef' \
+		--libs '$(call kit_libs,{corner}) $(partition_MACRO_LIBS) $(precoder_VIEWS)/precoder_partition_{corner}.lib' \
+		--lefs '$(precoder_LAYOUT_LEFS)' --constraints constraints/precoder --helper /opt/signoff/sdc.tcl \
+		--modes '$(precoder_MODES)' --corners 'SS TT FF' --out $(BUILD)/precoder/constraints --jobs $(THREADS)
+	cp $(foreach mode,$(precoder_MODES),$(foreach corner,SS TT FF,$(BUILD)/precoder/constraints/$(mode)_$(corner).sdc)) \
+		$(HANDOFF)/constraints/
 	cp flow/precoder/bumps.csv $(HANDOFF)/precoder/bumps.csv
 	cp -r $(BUILD)/signoff/precoder/ir $(HANDOFF)/precoder/ir
 	$(MAKE) ir-report IR_REPORT_RUN="$(or $(IR_REPORT_RUN),in build/signoff)" \
