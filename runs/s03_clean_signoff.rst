@@ -1,9 +1,11 @@
 s03: one clean build to SIGNOFF PASS at both levels
 ===================================================
 
-``make signoff`` ran on a fresh clone of commit 07afa32 with an empty build
-folder: both levels from synthesis to GDS, the partition's full sign-off
-run (12 jobs), the top's (6 jobs) and the project's own checks. It is the
+``make -j2 signoff THREADS=4 SIGNOFF_JOBS=12`` ran on a fresh clone of
+commit 07afa32 with an empty build folder and an empty home directory:
+both levels from synthesis to GDS, the partition's full sign-off run (12
+jobs), the top's (6 jobs, the default then) and the project's own
+checks. It is the
 first clean build with the final reset tree of design review case 18: the
 column reset registers cleared by ``rst_n`` itself, and partitions that
 take their ``rst_n`` without a pin register. It took 2 h 47 min (10,047 s)

@@ -1,15 +1,18 @@
 s04: release 1.0
 ================
 
-``make signoff RELEASE=1`` ran on a fresh clone of commit 8695e8e with an
-empty build folder and an empty home directory. Both levels were built
+``make -j2 signoff RELEASE=1 THREADS=4 SIGNOFF_JOBS=12
+PRECODER_SIGNOFF_JOBS=8`` ran on a fresh clone of commit 8695e8e with an
+empty build folder and an empty home directory. That commit's defaults
+were 4 and 6 sign-off jobs, so the command needs the two settings to
+repeat the run there. Both levels were built
 from synthesis to GDS, and the full sign-off runs at the partition (12
 jobs) and the top (8 jobs) were made with ``--release``. At the release the
 sign-off tool also holds every recorded figure to runs/signoff.csv, which
 holds run s03's figures. The project's own checks ran beside the sign-off
 runs. The run took 2 h 54 min (10,456 s) on 15 cores. ``make handoff``
-then built every view from this build and read them back in 103 s. The
-commit is tagged ``v1.0``.
+then built every view from this build and read them back in 103 s.
+Release 1.0 is this commit, 8695e8e.
 
 ::
 
