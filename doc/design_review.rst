@@ -154,3 +154,28 @@ has a fix in the specification and a test or run that covers it.
      - four-state check at both levels, on RTL and netlists: every
        partition's ``rst_n`` low at each ``clk`` edge with ``rst_n`` low;
        the sign-off tool's gate-level runs from random starts
+   * - 19
+     - The requirements ask for clock gating throughout, but release 1.0
+       gates only the SRAMs and the solver's store entries: 48 gates for
+       about 11,000 flip-flops in a partition and 2 for about 13,000 at the
+       top. In the peak window the partition's flip-flops draw 9.7 of
+       14.9 mW of its cells.
+     - moderate
+     - Synthesis gates every set of three or more register bits that share
+       a load enable, at both levels, with the test enable moved to
+       ``test_mode`` at the scan swap; the groups left ungated are listed
+       with their reasons (specification, Clock gates), and each level's
+       sign-off holds a goal on its power.
+     - equivalence of both levels' stitched netlists against the RTL in
+       CI; scan flush, four-state check and block BIST on the final
+       netlists, and the sign-off run with its power goal (run s05)
+   * - 20
+     - The hand-off SDCs source a file of the sign-off tool's installation
+       and call its procedure for the clock reference of every port
+       budget, so the chip's timer stops at the first port.
+     - serious
+     - The hand-off writes one SDC for each mode and corner with each
+       budget's reference written out as numbers (integration notes,
+       Clocks).
+     - the hand-off read-back in a plain timer session, seen to fail on the
+       old SDC and on a budget moved by 10 ps (run h03)

@@ -5,7 +5,7 @@ Othrys-PRC is delivered as one hardened block for the chip's core. It holds
 eight copies of one hardened partition and the spine that joins them, runs
 on one 0.7 V supply fed from the chip's bump array, and uses every metal
 layer up to M9, so nothing of the chip is routed over it. Its outline is
-608.796 x 337.5 um, with partitions of 142.668 x 143.1 um.
+596.754 x 332.1 um, with partitions of 139.698 x 139.86 um.
 
 Deliverables
 ------------
@@ -83,19 +83,21 @@ figures of the block.
      - measured
    * - insertion delay, ``clk`` pin to any flip-flop
      - 590 ps
-     - 439 ps at SS, 330 ps at TT, 269 ps at FF
+     - 446 ps at SS, 332 ps at TT, 267 ps at FF
    * - skew across the block
      - 100 ps
-     - 28 ps at SS, 25 ps at TT, 25 ps at FF
+     - 55 ps at SS, 42 ps at TT, 35 ps at FF
    * - spine flip-flops' insertion
      - 
-     - 412 to 436 ps at SS
+     - 411 to 446 ps at SS
    * - insertion, ``apb_pclk`` and ``tap_tck`` pins to their flip-flops
      - 
-     - 166 to 168 ps and 186 to 187 ps at SS
+     - 156 to 160 ps and 190 to 200 ps at SS
 
 The figures come from the flat timing of both levels' final netlists and
-parasitics in every mode (run s03).
+parasitics in every mode (run s05). The clock gates of release 1.1 add a
+stage before most flip-flops, which widened the skew across the block from
+28 ps at SS in release 1.0.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The chip's registers on these paths
@@ -255,14 +257,18 @@ while the DFT streams.
 Status
 ------
 
-The block is signed off, and release 1.0 is tagged ``v1.0`` on commit
-8695e8e. One ``make signoff RELEASE=1`` from a clean checkout of that
-commit (run s04) gave SIGNOFF PASS at the partition and at the top against
-the sign-off tool's release bars, the project's own checks passed, and
-``make handoff`` built every view and read them back. ``signoff/pending``
-is empty. Every figure of run s04 equals that of run s03, the first clean
-build of this layout. The README gives each target against these
-figures.
+Release 1.0 is commit 8695e8e. One ``make -j2 signoff RELEASE=1`` from a
+clean checkout of that commit (run s04) gave SIGNOFF PASS at the partition
+and at the top against the sign-off tool's release bars, the project's own
+checks passed, and ``make handoff`` built every view and read them back.
+
+Release 1.1 adds clock gates at both levels, a smaller outline (the
+partition 139.698 x 139.86 um, the block 596.754 x 332.1 um, with 66
+bumps) and hand-off SDCs that stand alone. Its layout gave SIGNOFF PASS at
+both levels in one clean ``make -j2 signoff`` of commit 73fa13c (run s05),
+with every own check passed, but its release run has not been made yet.
+The figures of this document are those of run s05. ``signoff/pending`` is
+empty.
 
 The following are not covered by that sign-off and stay with the chip
 team:
@@ -273,8 +279,8 @@ team:
 - The SRAM's Liberty has a typical view only, which sign-off times at SS
   and FF with a 10% derate. The SRAM's timing there, the 2.5 mW of each
   active SRAM, and the power and IR drop that rest on them are estimates.
-- The sign-off DRC of the kit's flow deck reads a sample of the die (415
-  of the top's 2,074 windows of 10 um, 45 of the partition's 225), and it
+- The sign-off DRC of the kit's flow deck reads a sample of the die (408
+  of the top's 2,040 windows of 10 um, 40 of the partition's 196), and it
   leaves out rules that stock blocks also break.
 - The kit's deck has no antenna rules, so no antenna check was made.
 - The block BIST and TAP runs on the final netlists simulate without cell

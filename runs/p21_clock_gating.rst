@@ -53,7 +53,11 @@ a condition of its own. At the top every setting gave 303 gates for 4,079
 bits. 625 top register bits that the RTL holds on some cycles get no gate
 under any of them: a trial that named only ``u_apb_regs`` reported that no
 enable can be taken, and one without any timing exception gave the same
-count, so the exceptions are not the cause.
+count, so the exceptions are not the cause. Sorted by kind, 591 of them
+are every top register with a synchronous reset and a load enable, whose
+reset comes from a ``reset_sync`` (the partition's, whose reset is a port,
+are all gated), and 34 are TAP registers with an asynchronous reset. A
+trial without the reset inputs declared gave the same 4,079 bits.
 
 Layout
 ------

@@ -55,3 +55,6 @@ h02,precoder,hand-off read-back on the s04 views: LEF liberty GDS checks met (10
 c07,both,ci from a clean clone of the release documents (commit c685abe): passed in 1168 s,,,,,,
 p21,both,clock gating at both levels in a working build: routed partition setup +0.050 hold +0.009; top slack passed; flat +42.5/+8.7 ps; equivalence and own checks passed,0.050,0.000,0.009,0,0,19538
 h03,precoder,stand-alone hand-off SDCs on the s04 views: read-back within 0.0001 ps in 9 mode and corner cases; failed on the old SDC and on a budget moved by 10 ps,,,,,,
+c08,both,ci from a clean clone of commit c6ddd29 with the top's equivalence: passed in 1284 s beside run s05,,,,,,
+s05,both,clean make -j2 signoff of commit 73fa13c (gated layout): SIGNOFF PASS at the partition and the top; own checks passed (10258 s),0.145,0.000,0.011,0,0,198182
+s05,partition,the same run's partition: SIGNOFF PASS,0.050,0.000,0.009,0,0,19538

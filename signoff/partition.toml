@@ -62,3 +62,8 @@ to_ns = "peak_end_ns"
 # each active SRAM counts 2.5 mW: the window's three active SRAMs fall 3.57 mW short of
 # 7.5 mW in run p16, shared out over the four instances
 macro_mw.fakeram_256x64 = 0.89
+
+# clock gating took the peak window from 22.53 to 19.64 mW (runs s04 and s05)
+[[goal]]
+figure = "power_mw"
+max = 19.7

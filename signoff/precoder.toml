@@ -128,3 +128,9 @@ reason = "no register has a writable bit above 23, and writes to reserved bits c
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# clock gating took the peak window from 198.41 to 171.74 mW, of which the top's own cells draw
+# 14.64 mW and the partitions the rest (runs s04 and s05)
+[[goal]]
+figure = "power_mw"
+max = 171.8

@@ -13,63 +13,97 @@ placed eight times, and a spine top with 32 SRAMs, scan and memory BIST.
 
 ![Routed top: eight partitions facing the spine](doc/pictures/precoder_routed.png)
 
-The picture is the routed top of run s03, which run s04 (release 1.0) drew
-again byte for byte, with the partitions shown by their abstract (the
-routed partition is doc/pictures/partition_routed.png).
+The picture is the routed top of run s05, with the partitions shown by
+their abstract (the routed partition is doc/pictures/partition_routed.png).
 
-**The block is signed off, and release 1.0 is tagged `v1.0` on commit
-8695e8e.** One `make signoff RELEASE=1` from a clean checkout of that
-commit (run s04) took both levels from synthesis to GDS and gave SIGNOFF
-PASS at the partition and at the top against the sign-off tool's release
-bars, every own check passed, and `make handoff` then built every view and
-read them back (runs/s04_release.rst). signoff/pending is empty.
+**Release 1.0 (commit 8695e8e) is signed off. Release 1.1 is built and its
+layout is signed off, but its release run has not been made.** Main holds
+the design of release 1.1: clock gates at both levels, the partition's
+outline derived again from the gated netlist, power goals in the sign-off
+configurations, and hand-off SDCs that stand alone. One `make -j2 signoff`
+from a clean checkout of commit 73fa13c (run s05) took both levels from
+synthesis to GDS, gave SIGNOFF PASS at the partition and at the top, and
+recorded its figures in runs/signoff.csv (runs/s05_clean_signoff.rst).
+The release run, one `make -j2 signoff RELEASE=1` from a clean checkout of
+the release commit, and the hand-off built from it, are still to be made.
+signoff/pending is empty.
 
 The RTL was frozen at commit 1ba420a and declared frozen again at commit
 3151352, after the reset change of design review case 18 (the plan, RTL
-freeze).
+freeze). Release 1.1 changes no RTL: its clock gates come from synthesis.
+
+## Releases
+
+A clone carries no tags, so each release is named by its commit.
+
+| release | commit | run | what changed |
+|---|---|---|---|
+| 1.0 | 8695e8e | s04, `make -j2 signoff RELEASE=1 THREADS=4 SIGNOFF_JOBS=12 PRECODER_SIGNOFF_JOBS=8`, 10,456 s | the first signed-off block |
+| 1.1 | not yet made | s05 (recording run on 73fa13c), `make -j2 signoff`, 10,258 s | synthesis gates every set of three or more register bits with a load enable (400 gates in a partition, 305 at the top); partition core 137.538 x 137.7 um, block 596.754 x 332.1 um, bump map for it; power goals; hand-off SDCs for each mode and corner; top equivalence in CI |
 
 ## Targets and results
 
-Figures of run s04 (release 1.0), one `make signoff RELEASE=1` from a
-clean checkout of commit 8695e8e, unless a row says otherwise. They equal
-those of run s03, the first clean build of this layout. Slack is the
-sign-off tool's, with extracted parasitics and 5% OCV, in the worst mode.
+Figures of run s05, one `make -j2 signoff` from a clean checkout of commit
+73fa13c, with release 1.0's (run s04) beside them where they changed.
+Slack is the sign-off tool's, with extracted parasitics and 5% OCV, in the
+worst mode.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| carrier (137 RBGs, 16 beams) | at most 90,000 cycles | 78,569 | bench `+test=workload` |
-| longest RBG | at most 5,000 cycles | 4,641 | bench `+test=workload` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release | s04 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks at the release | s04 |
-| partition slack | not negative | setup +37.7 ps (SS), hold +6.3 ps (FF) | s04 |
-| top slack (partitions by their views) | not negative | setup +163.9 ps (SS), hold +11.6 ps (FF) | s04 |
-| flat slack across the hierarchy | not negative | setup +31.3 ps (SS), hold +7.7 ps (FF) | s04, own script |
-| insertion, `clk` pin to any flop | at most 590 ps | 439 ps (SS), 330 ps (TT), 269 ps (FF) | s04, own script |
-| insertion, partition pin to its flops | at most 350 ps | 204 ps (SS) | s04, own script |
-| skew within a partition | at most 80 ps | 22 ps (SS) | s04, own script |
-| skew across the hierarchy | at most 100 ps | 28 ps (SS) | s04, own script |
-| static IR drop, partition, at peak power | 0.6% share of 2.4% | 0.26% VSS (1.81 mV), 0.24% VDD | s04 |
-| static IR drop, top, fed at the bumps | 1.8% share of 2.4% | 1.00% VDD (6.98 mV), 0.80% VSS (5.63 mV) | s04 |
-| static IR drop, block, at 1.25 times peak | at most 3% of 0.7 V per rail | 1.55% VDD (10.8 mV), 1.33% VSS (9.3 mV), the levels' worst drops added | s04, doc/ir_report.rst |
-| power in the peak window | | partition 22.5 mW (SRAMs 7.6 mW, an estimate); top's own cells 18.1 mW | s04 |
-| memory BIST and TAP on the final netlists | pass | 10 of 10 runs (5 runs, 2 random starts), all 32 SRAMs tested | s04, own script |
-| partition utilization at floorplan | 54% | 53.6% (61.4% routed) | s04, own script |
-| channels between partitions | at most 10 um | 9.83 um | s04, own script |
-| SLVT share | at most 28% of instances | partition 6.0%, top 1.4%, all 5.5% | s04, own script |
-| scan chains | flushed, clk chains within 10% | 2 and 17 chains flushed; 6,341 to 6,342 flops | s04, own script |
-| no control output unknown after reset, partitions in reset | four-state simulation | passes, RTL and netlist, both levels | s04, own script |
-| coverage | at least 90% of lines and branches | 97.9% and 95.3% (partition); 98.4% and 95.0% (top) | s04 |
-| mutants | sign-off's mutation check | 28 of 30 and 16 of 20 (partition); 29 of 30 and 18 of 20 (top) | s04 |
-| partition cells (synthesis) | about 26,000 planned, at most 52,000 | 50,581 | s04 |
-| top cells (synthesis) | about 18,000 planned, at most 54,000 | 40,422 (8 of them the partitions) | s04 |
-| outlines | at most 20,420 and 205,500 um2 | partition 142.668 x 143.1 um (20,416 um2); block 608.796 x 337.5 um (205,469 um2) | s04 |
+| target | specification | measured (s05) | release 1.0 (s04) | source |
+|---|---|---|---|---|
+| carrier (137 RBGs, 16 beams) | at most 90,000 cycles | 78,569 | 78,569 | bench `+test=workload` |
+| longest RBG | at most 5,000 cycles | 4,641 | 4,641 | bench `+test=workload` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS at the release | sign-off tool |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS at the release | sign-off tool |
+| partition slack | not negative | setup +50.2 ps (SS), hold +8.7 ps (FF) | +37.7 ps, +6.3 ps | sign-off tool |
+| top slack (partitions by their views) | not negative | setup +144.6 ps (SS), hold +11.2 ps (FF) | +163.9 ps, +11.6 ps | sign-off tool |
+| flat slack across the hierarchy | not negative | setup +42.5 ps (SS), hold +8.7 ps (FF) | +31.3 ps, +7.7 ps | own script |
+| insertion, `clk` pin to any flop | at most 590 ps | 446 ps (SS), 332 ps (TT), 267 ps (FF) | 439, 330, 269 ps | own script |
+| insertion, partition pin to its flops | at most 350 ps | 209 ps (SS) | 204 ps | own script |
+| skew within a partition | at most 80 ps | 19.5 ps (SS) | 22 ps | own script |
+| skew across the hierarchy | at most 100 ps | 55 ps (SS) | 28 ps | own script |
+| clock gates | clock gating throughout | partition: 400 gates, 6,383 of 11,046 flops behind one; top: 305 gates, 7,151 of 13,510 (ungated groups and their reasons: the plan, Clock gates) | 48 and 2 gates | own script |
+| power in the peak window, partition | goal at most 19.7 mW | 19.6 mW (SRAMs 7.6 mW, an estimate) | 22.5 mW | sign-off tool |
+| power in the peak window, block | goal at most 171.8 mW | 171.7 mW (top's own cells 14.6 mW) | 198.4 mW (18.1 mW) | sign-off tool |
+| static IR drop, partition, at peak power | 0.6% share of 2.4% | 0.27% VSS (1.87 mV), 0.21% VDD | 0.26%, 0.24% | sign-off tool |
+| static IR drop, top, fed at the bumps | 1.8% share of 2.4% | 0.98% VSS (6.87 mV), 0.87% VDD (6.09 mV) | 0.80%, 1.00% | sign-off tool |
+| static IR drop, block, at 1.25 times peak | at most 3% of 0.7 V per rail | 1.56% VSS (10.9 mV), 1.35% VDD (9.4 mV), the levels' worst drops added | 1.33%, 1.55% | doc/ir_report.rst |
+| memory BIST and TAP on the final netlists | pass | 10 of 10 runs (5 runs, 2 random starts), all 32 SRAMs tested | the same | own script |
+| partition utilization at floorplan | 54% | 53.9% (63.1% routed) | 53.6% (61.4%) | own script |
+| channels between partitions | at most 10 um | 9.774 um | 9.83 um | own script |
+| SLVT share | at most 28% of instances | partition 7.1%, top 0.6%, all 6.5% | 6.0%, 1.4%, 5.5% | own script |
+| scan chains | flushed, clk chains within 10% | 2 and 17 chains flushed; 6,340 to 6,341 flops | 6,341 to 6,342 | own script |
+| no control output unknown after reset, partitions in reset | four-state simulation | passes, RTL and netlist, both levels | the same | own script |
+| coverage | at least 90% of lines and branches | 97.9% and 95.3% (partition); 98.4% and 95.0% (top) | the same | sign-off tool |
+| mutants | sign-off's mutation check | 28 of 30 and 16 of 20 (partition); 29 of 30 and 18 of 20 (top) | the same | sign-off tool |
+| partition cells (synthesis) | about 26,000 planned, at most 52,000 | 46,361 | 50,581 | sign-off tool |
+| top cells (synthesis) | about 18,000 planned, at most 54,000 | 34,385 (8 of them the partitions) | 40,422 | sign-off tool |
+| outlines | at most 20,420 and 205,500 um2 | partition 139.698 x 139.86 um (19,538 um2); block 596.754 x 332.1 um (198,182 um2) | 20,416 and 205,469 um2 | sign-off tool |
 
 ## Open items
 
-- Margins that fell with the rebuilt layout of run s03, each with its
-  cause in runs/s03_clean_signoff.rst: partition setup at SS from +43.4 to
-  +37.7 ps and hold at FF from +8.1 to +6.3 ps, and flat setup at SS from
-  +36.8 to +31.3 ps. All are met, and release 1.0 carries them.
+- Release 1.1 is not yet released: its release run, one `make -j2 signoff
+  RELEASE=1` from a clean checkout of the release commit with `make
+  handoff` after it, has not been made. That run will also be the first to
+  hold the power goals, which were set after run s05 at its figures.
+- Ungated registers (the plan, Clock gates): 4,401 partition and 5,734 top
+  flip-flops load on every cycle and have no gate; 262 partition bits have
+  an enable of their own, too small for a gate; and synthesis puts no gate
+  before 625 top registers whose value the RTL holds, 591 of them every top
+  register with both a synchronous reset from a reset synchronizer and a
+  load enable. The idle units of the partition (Gram, LDL, substitution)
+  have no gate of their own, which would need a change to the frozen RTL.
+- The top's setup margin fell from +163.9 to +144.6 ps and its hold margin
+  from +11.6 to +11.2 ps with the gated clock tree; the paths and causes
+  are in runs/s05_clean_signoff.rst. Both are met.
+- The skew across the hierarchy rose from 28 to 55 ps at SS, inside its
+  100 ps limit, since the top's tree balances the partition pins less
+  closely with the gates in it.
+- The hand-off SDCs are read back against the flow's SDC in a plain timer;
+  in shift mode that timer must take the kit's clock gate output arc
+  without its `when` condition, as the sign-off timer does (the
+  integration notes, Clocks). A setup slack of -713 ps at `test_mode` in
+  func mode, a port held at 0 by case analysis, shows in both sessions of
+  the read-back and was not looked into (runs/h03_handoff_sdc.rst).
 - The kit gives the SRAM as an abstract only, so the block GDS holds 32
   empty SRAM cells for the chip's own SRAM layout.
 - The port budgets count from the mean clock arrival at the block's
@@ -78,10 +112,10 @@ sign-off tool's, with extracted parasitics and 5% OCV, in the worst mode.
   channel, split west and east) but is built by the tree builder, with no
   tap for each column placed by hand.
 - Both levels hold about twice the plan's cell estimates; all levels
-  together place about 527,000 cells against the 226,000 planned.
+  together place about 511,000 cells against the 226,000 planned.
 - The top's Liberty view times the partitions by their own views; flat
   timing across the hierarchy is the project's own run.
-- The sign-off DRC reads a sample of each die (415 of the top's 2,074
+- The sign-off DRC reads a sample of each die (408 of the top's 2,040
   windows), and SRAM timing, power and IR drop rest on a typical-only SRAM
   model and are estimates (the integration notes, Status).
 - Known surviving mutants and other weaknesses: the plan, Verification.
@@ -93,27 +127,36 @@ The test command, which CI runs from a clean checkout:
     make ci
 
 It runs the sign-off tool's lock, design, bench, coverage and mutation
-checks at both levels, the partition's flow through scan stitch with an
+checks at both levels, each level's flow through scan stitch with an
 equivalence check of that netlist against the RTL, the early sign-off check
 of the constraints at both levels (the top's on partition views written
-from the placed partition), and the floorplan check. It passed in 19.5
-minutes on 15 cores from a clean clone of commit c685abe (run c07).
+from the placed partition), and the floorplan check. It passed in 21.4
+minutes on 15 cores from a clean clone of commit c6ddd29 (run c08), with
+run s05 beside it.
 
-`make signoff` runs outside CI. From a clean checkout it takes both levels
-to GDS, runs the full sign-off at the partition and then at the top, each
-recording its figures in runs/signoff.csv, and then the project's own
-checks: layout figures, the scan flush, the four-state and reset check,
-flat timing across the hierarchy and memory BIST with the TAP on the final
-netlists. It took 2 h 47 min on 15 cores (run s03). `make signoff
-RELEASE=1` holds both levels to the release bars instead, which compare the
-figures with the committed record. It took 2 h 54 min (run s04).
+The full sign-off runs outside CI, from a clean checkout:
+
+    make -j2 signoff
+
+It takes both levels to GDS, runs the full sign-off at the partition (12
+jobs) and then at the top (8 jobs), each recording its figures in
+runs/signoff.csv, and beside them the project's own checks: layout
+figures, clock gates, the scan flush, the four-state and reset check, flat
+timing across the hierarchy and memory BIST with the TAP on the final
+netlists. The defaults (`THREADS=4`, `PARTITION_SIGNOFF_JOBS=12`,
+`PRECODER_SIGNOFF_JOBS=8`) are those of the recorded runs, for 15 cores
+and 47 GB. It took 2 h 51 min (10,258 s, run s05). `make -j2 signoff
+RELEASE=1` holds both levels to the release bars instead, which compare
+the figures with the committed record; it took 2 h 54 min for release 1.0
+(run s04, which named the job counts on the command line). `make handoff`
+follows either.
 
 | target | what it builds |
 |---|---|
 | `make partition-final`, `make precoder-final` | a level from synthesis to routed GDS, with its pictures |
 | `make partition-abstract`, `make precoder-abstract` | a level's LEF and its Liberty at SS, TT and FF |
 | `make signoff` | both levels to GDS, the full sign-off run at the partition and then at the top, and the project's own checks |
-| `make own-checks` | scan flush, four-state check, flat timing, layout figures, block BIST |
+| `make own-checks` | scan flush, four-state check, flat timing, layout figures, clock gates, block BIST |
 | `make handoff` | the chip's deliverables under build/handoff/, read back by `make handoff-checks`, after `make signoff` |
 | `make ir-report IR_REPORT_RUN=NAME` | doc/ir_report.rst and its drop map from the sign-off runs in build/ |
 | `make bumps` | the bump map and the sign-off feed points, for the block's outline |
