@@ -178,4 +178,5 @@ has a fix in the specification and a test or run that covers it.
        budget's reference written out as numbers (integration notes,
        Clocks).
      - the hand-off read-back in a plain timer session, seen to fail on the
-       old SDC and on a budget moved by 10 ps (run h03)
+       old SDC and on a budget moved by 10 ps (run h03), and passing on
+       the gated layout's nine files (run h04)

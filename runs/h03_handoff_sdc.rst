@@ -73,6 +73,6 @@ parasitics were missing. Writing the nine files took 8.6 minutes and the
 read-back 11.5 minutes, on a loaded machine.
 
 ``test_mode`` shows a setup slack of -713 ps in func in both sessions, so
-the comparison passes it. It is held at 0 by case analysis there, and its
-path was not looked into. The gated layout's SDCs are written and read back
-by ``make handoff`` after its sign-off run.
+the comparison passes it. It is held at 0 by case analysis there, and run
+h04 found no timed path from it. The gated layout's SDCs are written and
+read back by ``make handoff`` after its sign-off run (run h04).

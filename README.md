@@ -24,9 +24,10 @@ configurations, and hand-off SDCs that stand alone. One `make -j2 signoff`
 from a clean checkout of commit 73fa13c (run s05) took both levels from
 synthesis to GDS, gave SIGNOFF PASS at the partition and at the top, and
 recorded its figures in runs/signoff.csv (runs/s05_clean_signoff.rst).
-The release run, one `make -j2 signoff RELEASE=1` from a clean checkout of
-the release commit, and the hand-off built from it, are still to be made.
-signoff/pending is empty.
+`make handoff` then built every view from that build and read them back
+(run h04). The release run, one `make -j2 signoff RELEASE=1` from a clean
+checkout of the release commit with the hand-off after it, is still to be
+made. signoff/pending is empty.
 
 The RTL was frozen at commit 1ba420a and declared frozen again at commit
 3151352, after the reset change of design review case 18 (the plan, RTL
@@ -101,9 +102,9 @@ worst mode.
 - The hand-off SDCs are read back against the flow's SDC in a plain timer;
   in shift mode that timer must take the kit's clock gate output arc
   without its `when` condition, as the sign-off timer does (the
-  integration notes, Clocks). A setup slack of -713 ps at `test_mode` in
-  func mode, a port held at 0 by case analysis, shows in both sessions of
-  the read-back and was not looked into (runs/h03_handoff_sdc.rst).
+  integration notes, Clocks). The timer's slack property of `test_mode`
+  reads -709 ps in func mode, where case analysis holds the port at 0 and
+  no path from it is timed (runs/h04_handoff_gated.rst).
 - The kit gives the SRAM as an abstract only, so the block GDS holds 32
   empty SRAM cells for the chip's own SRAM layout.
 - The port budgets count from the mean clock arrival at the block's
