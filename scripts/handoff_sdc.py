@@ -142,7 +142,7 @@ def with_twins(line, twins):
     return re.sub(r"\[get_clocks\s+(\{[^{}]*\}|[^\s\[\]]+)\s*\]", extend, line)
 
 
-def standalone(source, records, header, helper):
+def standalone(source, records, header, procedures):
     """The flow's SDC with each reference pin's arrival as the source latency of virtual clocks."""
     references = {}
     for clock, pin, early, late in records["reference"]:
@@ -190,7 +190,7 @@ def standalone(source, records, header, helper):
             written.append(line)
             continue
         if command == "source":
-            if len(words) != 2 or words[1] != helper:
+            if len(words) != 2 or words[1] != procedures:
                 raise Failure(f"{source}: a hand-off SDC can't source {' '.join(words[1:])}")
             continue
         match = AT_MEAN_ARRIVAL.fullmatch(line)
@@ -252,7 +252,7 @@ def generate(args, mode, corner, libs):
               f"# netlist {netlist} (sha256 {digest(netlist)})",
               f"# parasitics {spef} (sha256 {digest(spef)})",
               "# do not edit, make handoff writes it again from each layout"]
-    text = standalone(source, records, header, args.helper)
+    text = standalone(source, records, header, args.procedures)
     target = args.out / f"{mode}_{corner}.sdc"
     target.with_suffix(".part").write_text(text)
     target.with_suffix(".part").replace(target)
@@ -267,7 +267,7 @@ def main():
     parser.add_argument("--libs", required=True, help="Liberty files, with {corner} for the corner")
     parser.add_argument("--lefs", required=True, help="the kit's and the macros' LEF, so that macros are told apart")
     parser.add_argument("--constraints", required=True, help="folder of the flow's SDC, one file a mode")
-    parser.add_argument("--helper", required=True, help="the sign-off tool's SDC procedures, which the SDC sources")
+    parser.add_argument("--procedures", required=True, help="the sign-off tool's SDC procedures, which the SDC sources")
     parser.add_argument("--modes", default="func bist shift")
     parser.add_argument("--corners", default="SS TT FF")
     parser.add_argument("--top", default="precoder")

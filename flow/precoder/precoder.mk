@@ -70,7 +70,7 @@ handoff: precoder-final precoder-abstract partition-abstract
 	python3 scripts/handoff_sdc.py --build $(BUILD) --netlist $(BUILD)/precoder/final.v \
 		--spef '$(BUILD)/signoff/precoder/parasitics/{corner}.spef' \
 		--libs '$(call kit_libs,{corner}) $(partition_MACRO_LIBS) $(precoder_VIEWS)/precoder_partition_{corner}.lib' \
-		--lefs '$(precoder_LAYOUT_LEFS)' --constraints constraints/precoder --helper /opt/signoff/sdc.tcl \
+		--lefs '$(precoder_LAYOUT_LEFS)' --constraints constraints/precoder --procedures /opt/signoff/sdc.tcl \
 		--modes '$(precoder_MODES)' --corners 'SS TT FF' --out $(BUILD)/precoder/constraints --jobs $(THREADS)
 	cp $(foreach mode,$(precoder_MODES),$(foreach corner,SS TT FF,$(BUILD)/precoder/constraints/$(mode)_$(corner).sdc)) \
 		$(HANDOFF)/constraints/

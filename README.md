@@ -40,7 +40,7 @@ A clone carries no tags, so each release is named by its commit.
 | release | commit | run | what changed |
 |---|---|---|---|
 | 1.0 | 8695e8e | s04, `make -j2 signoff RELEASE=1 THREADS=4 SIGNOFF_JOBS=12 PRECODER_SIGNOFF_JOBS=8`, 10,456 s | the first signed-off block |
-| 1.1 | not yet made | s05 (recording run on 73fa13c), `make -j2 signoff`, 10,258 s | synthesis gates every set of three or more register bits with a load enable (400 gates in a partition, 305 at the top); partition core 137.538 x 137.7 um, block 596.754 x 332.1 um, bump map for it; power goals; hand-off SDCs for each mode and corner; top equivalence in CI |
+| 1.1 | not yet made | s05 (recording run on 73fa13c), `make -j2 signoff`, 10,258 s | synthesis gates every set of three or more register bits with a load enable (400 gates in a partition and 305 at the top, the RTL's own included); partition core 137.538 x 137.7 um, block 596.754 x 332.1 um, bump map for it; power goals; hand-off SDCs for each mode and corner; top equivalence in CI |
 
 ## Targets and results
 
