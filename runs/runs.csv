@@ -59,3 +59,4 @@ c08,both,ci from a clean clone of commit c6ddd29 with the top's equivalence: pas
 s05,both,clean make -j2 signoff of commit 73fa13c (gated layout): SIGNOFF PASS at the partition and the top; own checks passed (10258 s),0.145,0.000,0.011,0,0,198182
 s05,partition,the same run's partition: SIGNOFF PASS,0.050,0.000,0.009,0,0,19538
 h04,precoder,make handoff on the s05 build: LEF liberty GDS and stand-alone SDC read-backs met (1079 s),,,,,,
+c09,both,ci from a clean clone of commit 78fa036 (s05 figures and h04 landed): passed in 1092 s,,,,,,
