@@ -1288,9 +1288,14 @@ Three kinds of register stay ungated.
        (the APB registers, the configuration link, the BIST control, the
        merge's counts and the status counters among them). Their reset
        comes from a ``reset_sync``, which passes the reset port through in
-       test mode. The partition's registers of that kind, whose reset comes
-       in at a port, are all gated. The other 34 are TAP registers with an
-       asynchronous reset, of which 43 others are gated.
+       test mode. Synthesis takes an enable into a gate only if every
+       source of the register's synchronous reset is timed to its own clock
+       with no timing exception, and the bypass brings in the reset ports,
+       whose only constraints are exceptions, and ``test_mode``, which is
+       timed on ``clk`` (run p22). The partition's registers of that kind,
+       whose reset is a port timed on ``clk``, are all gated. The other 34
+       are TAP registers with the asynchronous ``tap_trst_n``, of which 43
+       others are gated.
 
 No register is left ungated for timing. The idle units of the partition
 (Gram, LDL and substitution while the mapping runs) have no gate of their

@@ -60,3 +60,4 @@ s05,both,clean make -j2 signoff of commit 73fa13c (gated layout): SIGNOFF PASS a
 s05,partition,the same run's partition: SIGNOFF PASS,0.050,0.000,0.009,0,0,19538
 h04,precoder,make handoff on the s05 build: LEF liberty GDS and stand-alone SDC read-backs met (1079 s),,,,,,
 c09,both,ci from a clean clone of commit 78fa036 (s05 figures and h04 landed): passed in 1092 s,,,,,,
+p22,precoder,synthesis trials on the ungated top registers with a synchronous reset: the reset synchronizers' scan bypass keeps their enables; reset ports timed plainly gate 279 of 591 (no layout),,,,,,

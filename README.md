@@ -91,7 +91,11 @@ worst mode.
   an enable of their own, too small for a gate; and synthesis puts no gate
   before 625 top registers whose value the RTL holds, 591 of them every top
   register with both a synchronous reset from a reset synchronizer and a
-  load enable. The idle units of the partition (Gram, LDL, substitution)
+  load enable. Synthesis trials found the cause in the synchronizers' scan
+  bypass, which brings the reset ports (constrained by exceptions only)
+  and `test_mode` into each synchronous reset; timing the reset ports
+  plainly would gate 279 of them, and the APB domain's need an RTL change
+  (runs/p22_reset_gating.rst). Neither is in release 1.1. The idle units of the partition (Gram, LDL, substitution)
   have no gate of their own, which would need a change to the frozen RTL.
 - The top's setup margin fell from +163.9 to +144.6 ps and its hold margin
   from +11.6 to +11.2 ps with the gated clock tree; the paths and causes
