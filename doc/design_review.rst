@@ -168,7 +168,8 @@ has a fix in the specification and a test or run that covers it.
        sign-off holds a goal on its power.
      - equivalence of both levels' stitched netlists against the RTL in
        CI; scan flush, four-state check and block BIST on the final
-       netlists, and the sign-off run with its power goal (run s05)
+       netlists, and the sign-off runs: run s05, which set the power goals
+       at its figures, and the release run s06, which held them
    * - 20
      - The hand-off SDCs source a file of the sign-off tool's installation
        and call its procedure for the clock reference of every port
@@ -179,4 +180,4 @@ has a fix in the specification and a test or run that covers it.
        Clocks).
      - the hand-off read-back in a plain timer session, seen to fail on the
        old SDC and on a budget moved by 10 ps (run h03), and passing on
-       the gated layout's nine files (run h04)
+       the gated layout's nine files (runs h04 and h05, the release's)

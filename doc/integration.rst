@@ -262,13 +262,17 @@ clean checkout of that commit (run s04) gave SIGNOFF PASS at the partition
 and at the top against the sign-off tool's release bars, the project's own
 checks passed, and ``make handoff`` built every view and read them back.
 
-Release 1.1 adds clock gates at both levels, a smaller outline (the
-partition 139.698 x 139.86 um, the block 596.754 x 332.1 um, with 66
-bumps) and hand-off SDCs that stand alone. Its layout gave SIGNOFF PASS at
-both levels in one clean ``make -j2 signoff`` of commit 73fa13c (run s05),
-with every own check passed, but its release run has not been made yet.
-The figures of this document are those of run s05. ``signoff/pending`` is
-empty.
+Release 1.1 is commit 57eb28a. It adds clock gates at both levels, a
+smaller outline (the partition 139.698 x 139.86 um, the block 596.754 x
+332.1 um, with 66 bumps) and hand-off SDCs that stand alone. Its layout
+gave SIGNOFF PASS at both levels in one clean ``make -j2 signoff`` of
+commit 73fa13c (run s05), which recorded its figures, and one ``make -j2
+signoff THREADS=4 RELEASE=1`` from a clean checkout of the release commit
+(run s06) gave SIGNOFF PASS at both levels against the release bars, with
+every recorded figure equal and the power goals held. Every own check
+passed, and ``make handoff`` built every view and passed all five
+read-backs (run h05). The figures of this document are those of runs s05
+and s06, which are equal. ``signoff/pending`` is empty.
 
 The following are not covered by that sign-off and stay with the chip
 team:

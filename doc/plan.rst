@@ -1108,17 +1108,18 @@ shows too little.
      - power in the window
      - static drop at peak power
      - share
-   * - partition (run s05)
+   * - partition (runs s05 and s06)
      - 19.6 mW, of which the SRAMs 7.6 mW
      - 0.21% VDD (1.46 mV), 0.27% VSS (1.87 mV)
      - 0.6%
-   * - top, partitions counted with their own run's power (run s05)
+   * - top, partitions counted with their own run's power (runs s05 and s06)
      - 14.6 mW of the top's own cells, 171.7 mW with the partitions
      - 0.87% VDD (6.09 mV), 0.98% VSS (6.87 mV)
      - 1.8%
 
 The two levels' drops add to 1.25% at the peak, 1.56% at 1.25 times the
-peak, against 3% (the IR report, made from run s05).
+peak, against 3% (the IR report, made from the release run s06, whose
+figures equal run s05's).
 
 The clock gates of release 1.1 took the partition's power in the window
 from 22.5 to 19.6 mW and the block's from 198.4 to 171.7 mW (runs s04 and
@@ -1126,7 +1127,7 @@ s05). The partition's flip-flops draw 6.4 mW instead of 9.7 mW, and its
 clock buffers 3.7 mW instead of 3.4 mW, since the gates add buffers of
 their own. Each level's sign-off configuration holds its power to a goal
 at that figure (19.7 and 171.8 mW), so that a later change cannot lose the
-saving unseen.
+saving unseen; the release run s06 held both goals.
 
 SRAM power
 ~~~~~~~~~~

@@ -61,3 +61,6 @@ s05,partition,the same run's partition: SIGNOFF PASS,0.050,0.000,0.009,0,0,19538
 h04,precoder,make handoff on the s05 build: LEF liberty GDS and stand-alone SDC read-backs met (1079 s),,,,,,
 c09,both,ci from a clean clone of commit 78fa036 (s05 figures and h04 landed): passed in 1092 s,,,,,,
 p22,precoder,synthesis trials on the ungated top registers with a synchronous reset: the reset synchronizers' scan bypass keeps their enables; reset ports timed plainly gate 279 of 591 (no layout),,,,,,
+s06,both,release 1.1: clean make -j2 signoff THREADS=4 RELEASE=1 of commit 57eb28a: SIGNOFF PASS at the partition and the top with goals and record; own checks passed (8127 s),0.145,0.000,0.011,0,0,198182
+s06,partition,the same run's partition: SIGNOFF PASS with the power goal,0.050,0.000,0.009,0,0,19538
+h05,precoder,make handoff on the s06 build: LEF liberty GDS and stand-alone SDC read-backs met (794 s),,,,,,

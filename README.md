@@ -15,19 +15,21 @@ placed eight times, and a spine top with 32 SRAMs, scan and memory BIST.
 
 The picture is the routed top of run s05, with the partitions shown by
 their abstract (the routed partition is doc/pictures/partition_routed.png).
+The release run s06 built both levels' final layouts byte for byte the same,
+and drew the same picture.
 
-**Release 1.0 (commit 8695e8e) is signed off. Release 1.1 is built and its
-layout is signed off, but its release run has not been made.** Main holds
-the design of release 1.1: clock gates at both levels, the partition's
-outline derived again from the gated netlist, power goals in the sign-off
-configurations, and hand-off SDCs that stand alone. One `make -j2 signoff`
-from a clean checkout of commit 73fa13c (run s05) took both levels from
-synthesis to GDS, gave SIGNOFF PASS at the partition and at the top, and
-recorded its figures in runs/signoff.csv (runs/s05_clean_signoff.rst).
-`make handoff` then built every view from that build and read them back
-(run h04). The release run, one `make -j2 signoff RELEASE=1` from a clean
-checkout of the release commit with the hand-off after it, is still to be
-made. signoff/pending is empty.
+**Release 1.1 is commit 57eb28a, and it is signed off.** One `make -j2
+signoff THREADS=4 RELEASE=1` from a clean checkout of that commit (run
+s06, runs/s06_release.rst) took both levels from synthesis to GDS and gave
+SIGNOFF PASS at the partition (29 checks) and at the top (30 checks)
+against the sign-off tool's release bars, with every recorded figure equal
+to runs/signoff.csv and the power goals held. Every own check passed, and
+`make handoff` then built every view and read them back (run h05, in the same record).
+signoff/pending is empty. Release 1.1 adds to release 1.0 (commit 8695e8e)
+clock gates at both levels, the partition's outline derived again from the
+gated netlist, power goals in the sign-off configurations, and hand-off
+SDCs that stand alone. Later commits of main change documents and records
+only.
 
 The RTL was frozen at commit 1ba420a and declared frozen again at commit
 3151352, after the reset change of design review case 18 (the plan, RTL
@@ -40,21 +42,23 @@ A clone carries no tags, so each release is named by its commit.
 | release | commit | run | what changed |
 |---|---|---|---|
 | 1.0 | 8695e8e | s04, `make -j2 signoff RELEASE=1 THREADS=4 SIGNOFF_JOBS=12 PRECODER_SIGNOFF_JOBS=8`, 10,456 s | the first signed-off block |
-| 1.1 | not yet made | s05 (recording run on 73fa13c), `make -j2 signoff`, 10,258 s | synthesis gates every set of three or more register bits with a load enable (400 gates in a partition and 305 at the top, the RTL's own included); partition core 137.538 x 137.7 um, block 596.754 x 332.1 um, bump map for it; power goals; hand-off SDCs for each mode and corner; top equivalence in CI |
+| 1.1 | 57eb28a | s06, `make -j2 signoff THREADS=4 RELEASE=1`, 8,127 s (recording run s05 on 73fa13c, `make -j2 signoff`, 10,258 s) | synthesis gates every set of three or more register bits with a load enable (400 gates in a partition and 305 at the top, the RTL's own included); partition core 137.538 x 137.7 um, block 596.754 x 332.1 um, bump map for it; power goals; hand-off SDCs for each mode and corner; top equivalence in CI |
 
 ## Targets and results
 
-Figures of run s05, one `make -j2 signoff` from a clean checkout of commit
-73fa13c, with release 1.0's (run s04) beside them where they changed.
+Figures of release 1.1: run s05, one `make -j2 signoff` from a clean
+checkout of commit 73fa13c, which recorded them, and the release run s06
+on commit 57eb28a, which gave every recorded figure again. Release 1.0's
+(run s04) stand beside them.
 Slack is the sign-off tool's, with extracted parasitics and 5% OCV, in the
 worst mode.
 
-| target | specification | measured (s05) | release 1.0 (s04) | source |
+| target | specification | release 1.1 (s05, s06) | release 1.0 (s04) | source |
 |---|---|---|---|---|
 | carrier (137 RBGs, 16 beams) | at most 90,000 cycles | 78,569 | 78,569 | bench `+test=workload` |
 | longest RBG | at most 5,000 cycles | 4,641 | 4,641 | bench `+test=workload` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS at the release | sign-off tool |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS at the release | sign-off tool |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release, 29 checks (s06) | SIGNOFF PASS at the release | sign-off tool |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release, 30 checks (s06) | SIGNOFF PASS at the release | sign-off tool |
 | partition slack | not negative | setup +50.2 ps (SS), hold +8.7 ps (FF) | +37.7 ps, +6.3 ps | sign-off tool |
 | top slack (partitions by their views) | not negative | setup +144.6 ps (SS), hold +11.2 ps (FF) | +163.9 ps, +11.6 ps | sign-off tool |
 | flat slack across the hierarchy | not negative | setup +42.5 ps (SS), hold +8.7 ps (FF) | +31.3 ps, +7.7 ps | own script |
@@ -82,10 +86,6 @@ worst mode.
 
 ## Open items
 
-- Release 1.1 is not yet released: its release run, one `make -j2 signoff
-  RELEASE=1` from a clean checkout of the release commit with `make
-  handoff` after it, has not been made. That run will also be the first to
-  hold the power goals, which were set after run s05 at its figures.
 - Ungated registers (the plan, Clock gates): 4,401 partition and 5,734 top
   flip-flops load on every cycle and have no gate; 262 partition bits have
   an enable of their own, too small for a gate; and synthesis puts no gate
@@ -152,8 +152,9 @@ netlists. The defaults (`THREADS=4`, `PARTITION_SIGNOFF_JOBS=12`,
 and 47 GB. It took 2 h 51 min (10,258 s, run s05). `make -j2 signoff
 RELEASE=1` holds both levels to the release bars instead, which compare
 the figures with the committed record; it took 2 h 54 min for release 1.0
-(run s04, which named the job counts on the command line). `make handoff`
-follows either.
+(run s04, which named the job counts on the command line) and 2 h 15 min
+for release 1.1 (run s06, `make -j2 signoff THREADS=4 RELEASE=1`).
+`make handoff` follows either; it took 794 s after run s06.
 
 | target | what it builds |
 |---|---|
