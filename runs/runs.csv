@@ -64,3 +64,4 @@ p22,precoder,synthesis trials on the ungated top registers with a synchronous re
 s06,both,release 1.1: clean make -j2 signoff THREADS=4 RELEASE=1 of commit 57eb28a: SIGNOFF PASS at the partition and the top with goals and record; own checks passed (8127 s),0.145,0.000,0.011,0,0,198182
 s06,partition,the same run's partition: SIGNOFF PASS with the power goal,0.050,0.000,0.009,0,0,19538
 h05,precoder,make handoff on the s06 build: LEF liberty GDS and stand-alone SDC read-backs met (794 s),,,,,,
+c10,both,ci from a clean clone of commit a1163b6 (release 1.1 record s06 landed): passed in 1032 s,,,,,,

@@ -10,7 +10,10 @@ synthesis to GDS, and both full sign-off runs were made with ``--release``,
 at which the sign-off tool also holds every recorded figure to
 runs/signoff.csv (run s05's figures) and each level's goals, the power
 goals among them. The project's own checks ran beside the sign-off runs.
-The run took 2 h 15 min (8,127 s) on 15 cores. ``make handoff THREADS=4``
+The run took 2 h 15 min (8,127 s) on 15 cores, against 10,258 s for
+run s05 on the same layout, which shared the machine with CI run c08; the
+partition's sign-off took 3,206 s (s05: 3,988 s) and the top's 4,652 s
+(s05: 5,766 s). ``make handoff THREADS=4``
 then built every view from this build and read them back (below).
 Release 1.1 is this commit, 57eb28a.
 

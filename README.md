@@ -135,8 +135,9 @@ It runs the sign-off tool's lock, design, bench, coverage and mutation
 checks at both levels, each level's flow through scan stitch with an
 equivalence check of that netlist against the RTL, the early sign-off check
 of the constraints at both levels (the top's on partition views written
-from the placed partition), and the floorplan check. It passed in 18.2
-minutes on 15 cores from a clean clone of commit 78fa036 (run c09).
+from the placed partition), and the floorplan check. It passed in 17.2
+minutes on 15 cores from a clean clone of commit a1163b6, which holds the
+release run's record (run c10).
 
 The full sign-off runs outside CI, from a clean checkout:
 
