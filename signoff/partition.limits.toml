@@ -24,7 +24,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.040]
 
-# the outline at RTL freeze: a core of 140.508 x 140.94 um holds the partition at 54% utilization
+# the partition's outline at RTL freeze, at 54% utilization; a later outline may only be smaller
 [[goal]]
 figure = "die_area_um2"
 max = 20420
