@@ -61,7 +61,7 @@ $(1)-scan-flush: $(SIM_BUILD)/cells/stamp
 	python3 scripts/scan_chains.py $$($(1)_SIM_NETLISTS) --top $$($(1)_TOP) --chains $$($(1)_SCAN_CHAINS) \
 		$$($(1)_SCAN_BALANCE) --table $(SIM_BUILD)/$(1)/scan_chains.dat --report $(SIM_BUILD)/$(1)/scan_chains.txt
 	printf '%s\n' tb/scan_flush_tb.sv $$($(1)_SIM_NETLISTS) $(SIM_SRAM_MODEL) $$(SIM_CELLS) > $(SIM_BUILD)/$(1)/scan_flush.f
-	@failed=0; $$(call sim_verdict,$(SIM_BUILD)/$(1)/scan_flush.log,$(SIM_BUILD)/$(1)/scan_flush.f,scan_flush_tb,$$($(1)_SIM_DEFINES),+chains=$(SIM_BUILD)/$(1)/scan_chains.dat,scan_flush); \
+	@failed=0; $$(call sim_verdict,$(SIM_BUILD)/$(1)/scan_flush.log,$(SIM_BUILD)/$(1)/scan_flush.f,scan_flush_tb,$$($(1)_SIM_DEFINES),+chains=$(SIM_BUILD)/$(1)/scan_chains.dat +ram_clock_free,scan_flush); \
 		test $$$$failed -eq 0
 endef
 

@@ -15,6 +15,8 @@ module fakeram_256x64 (
   logic        read_last;
   logic        stuck;
   logic        stuck_low;
+  logic        clock_free;
+  int          idle_edges;
 
   // +ram_stuck=NAME holds bit 0 of every word at 1, and +ram_stuck0=NAME at
   // 0, in each instance whose path holds the dot-separated parts of NAME in
@@ -51,6 +53,8 @@ module fakeram_256x64 (
     string path;
     stuck = 1'b0;
     stuck_low = 1'b0;
+    idle_edges = 0;
+    clock_free = $test$plusargs("ram_clock_free");
     path = $sformatf("%m");
     if ($value$plusargs("ram_stuck=%s", name)) begin
       stuck = path_holds(path, name);
@@ -71,5 +75,17 @@ module fakeram_256x64 (
   end
 
   assign rd_out = read_last ? read_word : 64'hx;
+
+  // The design gates each SRAM's clock with its enable, and the power and
+  // IR figures count an idle SRAM as unclocked, so an edge without ce_in is
+  // an error. Scan shift opens every gate and gives +ram_clock_free.
+  always @(posedge clk) begin
+    if (!clock_free && ce_in === 1'b0) begin
+      idle_edges++;
+      if (idle_edges <= 4) begin
+        $error("%m: clock edge with ce_in low at %0.3f ns", $realtime);
+      end
+    end
+  end
 
 endmodule
