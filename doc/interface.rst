@@ -254,8 +254,8 @@ changes nothing. Reserved bits read zero.
      - RO
      - 0
      - ``[15:0]`` the longest time any partition has spent on one RBG, in
-       ``clk`` cycles, from its first read of the RBG's channel buffer to its
-       last merge beat
+       ``clk`` cycles, from the first channel read of its copy phase to its
+       last merge beat (Schedule of one RBG), saturating
    * - ``0x02C``
      - ``PHASE``
      - RO
@@ -290,6 +290,308 @@ is solved with one configuration.
      - the new value
    * - in between
      - either, the same for every user of the RBG
+
+Limits of the arithmetic
+------------------------
+
+The arithmetic of the plan (Datapath arithmetic) holds at its limits too, so
+the weights equal the reference model's for every input, whatever limit an
+RBG reaches.
+
+Pivot floor
+~~~~~~~~~~~
+
+The floor is ``F = max(CFG_FLOOR, 1)``. A pivot of the LDL factorization
+below ``F x 2^-16`` of the normalized Gram matrix is replaced by
+``F x 2^-16`` (``F x 2^14`` in Q30), and the solve goes on with the
+replaced value. Each replaced pivot counts one in ``PIVOT_CLAMPS`` and sets
+``STATUS.pivot_clamped``, so one RBG can count up to 8. A pivot that equals
+the floor is neither replaced nor counted.
+
+Saturated values
+~~~~~~~~~~~~~~~~
+
+Four values can reach the limit of their format. Each is then held at the
+nearest value that the format holds, and the solve goes on with it. No flag
+or counter reports a saturation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - held within
+     - reached only by
+   * - beam value of either DFT pass
+     - -2,048 to 2,047
+     - a coherent input near full scale on a beam off the axes (odd ``kx``
+       or ``ky``)
+   * - ``L`` of the LDL factorization
+     - -128 to 128 - 2^-16
+     - nearly dependent users with ``F`` below 4
+   * - ``Z``, ``Z'`` and ``Y`` of the substitution
+     - 32 bits
+     - ``F`` near 1 with a pivot at the floor
+   * - normalized beam weight ``Wn``
+     - -32,768 to 32,767 (Q15)
+     - a user whose weight lies almost wholly in one component of one slot
+
+All-zero RBG
+~~~~~~~~~~~~
+
+An RBG whose SRS data are all zero has a zero Gram matrix when
+``CFG_LOADING`` is 0. All 8 of its pivots are then clamped and all 8 users
+have zero norm, so the RBG adds 8 to ``PIVOT_CLAMPS`` and 8 to
+``ZERO_NORMS`` and sets ``STATUS.pivot_clamped`` and ``STATUS.zero_norm``.
+Its 64 weight beats are zero and leave in order like any others, and
+``RBGS_DONE`` counts it. With a nonzero ``CFG_LOADING`` and ``F`` of at most
+32,768, the same RBG clamps no pivot and counts only its 8 zero-norm users.
+
+Schedule of one RBG
+-------------------
+
+Partitions take RBGs in strict rotation from the core reset, so the RBG
+dealt ``n``-th after the reset (counting from 0, padded RBGs included) goes
+to partition ``n mod 8``.
+The deal bus and the merge chain have one register stage in each column, so
+an RBG reaches partition ``p`` in column ``c = p/2`` (rounded down) ``c``
+cycles later than partition 0, and its weights reach the port ``c`` cycles
+sooner.
+
+The figures below hold for an RBG that enters an idle block, with no earlier
+RBG in flight and ``weight_ready`` held high until its last weight beat.
+Cycles are counted as rising edges of ``clk``. An event's figure is the
+number of edges from the edge at which the RBG's last SRS beat is
+transferred to the edge of the event, and a beat's edge is the one at which
+it is transferred. The figures use these terms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - value
+   * - ``c``
+     - column of the partition, ``p/2`` rounded down
+   * - ``B``
+     - beams of the RBG after padding, 8 to 16 (plan, Beam selection and
+       union)
+   * - ``P``
+     - padding beams, ``8 - U`` when the users' strongest beams form a union
+       of ``U < 8``, else 0
+   * - ``A``
+     - 0 when ``P = 0``, else ``297 + 69P``, the passes that sum ``S(b)``
+       and pick each padding beam
+   * - ``d``
+     - the copy's wait for its last words, the largest ``w(sel[s]) - s``
+       over the slots ``s`` (``sel`` as in the plan, Beam selection and
+       union), where beam ``8kx + ky`` lies in word ``w = 3kx + j`` of a
+       user's channel data, with ``j`` 0 for ``ky`` below 2, 1 for 2 to 4
+       and 2 for 5 to 7; at most 21 at ``B = 8`` and 18 at ``B = 16``
+
+``RBG_CYCLES_MAX`` counts from the first channel read of the partition's
+copy phase to its last merge beat. The beam union reads the channel buffer
+earlier, and those reads are not counted. At the ports the count starts and
+ends as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge after the last SRS beat
+   * - copy starts (``PHASE`` 1)
+     - ``313 + c + A``
+   * - count starts, first channel read of the copy
+     - ``315 + c + A``
+   * - count ends, last merge beat
+     - ``315 + c + A + N``
+   * - first weight beat
+     - ``2,872 + 109B + 35 (B mod 2) + A + d``
+   * - last weight beat
+     - first weight beat ``+ 252``
+
+The partition reports ``N = 2,803 + 109B + 35 (B mod 2) + d``, and the
+count ends ``6 - c`` cycles before the last weight beat, so ``N`` is the
+number of cycles from the last SRS beat to the last weight beat less
+``321 + A``. An RBG that waits for the merge or for ``weight_ready`` counts
+the wait as well (plan, Cycle budget).
+
+The phases follow each other without a gap. Each lasts from the edge at
+which ``PHASE`` takes its code to the edge at which the next phase takes
+its own, with four mapping lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ``PHASE``
+     - cycles
+   * - copy
+     - 1
+     - ``192 + d``
+   * - Gram
+     - 2
+     - ``36B + 42``
+   * - LDL
+     - 3
+     - 223
+   * - substitution
+     - 4
+     - ``130 floor(B/2) + 100 (B mod 2) + 8``
+   * - normalization
+     - 5
+     - ``8B + 11``
+   * - mapping
+     - 6
+     - 2,069
+   * - egress, to the last merge beat
+     - 0
+     - 260
+
+The count starts two cycles into the copy, so ``N`` is the sum of these
+figures less 2. No phase depends on the channel values other than through
+``B``, ``P`` and ``d``, nor on the partition, nor on the configuration. Clamped pivots and
+zero-norm users change no figure. The table gives the figures of an
+unpadded RBG with ``d = 0``, to which ``d`` is added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``B``
+     - copy
+     - Gram
+     - LDL
+     - substitution
+     - normalization
+     - mapping
+     - ``N``
+     - first weight beat
+   * - 8
+     - 192
+     - 330
+     - 223
+     - 528
+     - 75
+     - 2,069
+     - 3,675
+     - 3,744
+   * - 9
+     - 192
+     - 366
+     - 223
+     - 628
+     - 83
+     - 2,069
+     - 3,819
+     - 3,888
+   * - 10
+     - 192
+     - 402
+     - 223
+     - 658
+     - 91
+     - 2,069
+     - 3,893
+     - 3,962
+   * - 11
+     - 192
+     - 438
+     - 223
+     - 758
+     - 99
+     - 2,069
+     - 4,037
+     - 4,106
+   * - 12
+     - 192
+     - 474
+     - 223
+     - 788
+     - 107
+     - 2,069
+     - 4,111
+     - 4,180
+   * - 13
+     - 192
+     - 510
+     - 223
+     - 888
+     - 115
+     - 2,069
+     - 4,255
+     - 4,324
+   * - 14
+     - 192
+     - 546
+     - 223
+     - 918
+     - 123
+     - 2,069
+     - 4,329
+     - 4,398
+   * - 15
+     - 192
+     - 582
+     - 223
+     - 1,018
+     - 131
+     - 2,069
+     - 4,473
+     - 4,542
+   * - 16
+     - 192
+     - 618
+     - 223
+     - 1,048
+     - 139
+     - 2,069
+     - 4,547
+     - 4,616
+
+A padded union has ``B = 8``. Its phases and ``N`` are those of the first
+row, and its copy and weights start ``A`` cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - union ``U``
+     - ``P``
+     - ``A``
+     - copy starts
+     - first weight beat
+   * - 8 or more
+     - 0
+     - 0
+     - ``313 + c``
+     - 3,744 at ``B = 8``
+   * - 7
+     - 1
+     - 366
+     - ``679 + c``
+     - 4,110
+   * - 6
+     - 2
+     - 435
+     - ``748 + c``
+     - 4,179
+   * - 5
+     - 3
+     - 504
+     - ``817 + c``
+     - 4,248
+   * - 4
+     - 4
+     - 573
+     - ``886 + c``
+     - 4,317
+   * - 3
+     - 5
+     - 642
+     - ``955 + c``
+     - 4,386
+   * - 2
+     - 6
+     - 711
+     - ``1,024 + c``
+     - 4,455
 
 Resets
 ------

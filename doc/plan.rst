@@ -309,7 +309,7 @@ during shift.
      - out
      - 1, 16
      - pulse with the last merge beat of an RBG, and that RBG's cycles from
-       the first read of its channel buffer to that beat
+       the first channel read of its copy phase to that beat
    * - ``bist_start``
      - in
      - 1
@@ -444,9 +444,12 @@ RBG reaches mapping 2,320 cycles after the egress starts, long after the
 egress ends even behind seven others, so the weight RAM is never waited for
 at ``B = 16``.
 
-``status_rbg_cycles`` counts from the first read of the channel buffer to
-the last merge beat, that is 4,368 + 256 = 4,624 cycles when the merge takes
-the RBG at once. The merge takes RBGs one at a time in deal order, and each
+``status_rbg_cycles`` counts from the first channel read of the copy phase
+to the last merge beat, that is about 4,368 + 256 = 4,624 cycles when the
+merge takes the RBG at once. The union's reads of the buffer come before the
+copy and are not counted. The interface gives the exact schedule (Schedule
+of one RBG): 4,547 cycles at ``B = 16``, plus up to 18 for the copy's wait
+for its last words. The merge takes RBGs one at a time in deal order, and each
 takes 256 cycles plus a switch of a few cycles (``d``, to be measured). The
 partitions keep, round after round, the spacing at which the deal started
 them. Were the deal to start them 192 cycles apart (one beat in three

@@ -64,3 +64,32 @@ def random_rbg(rng, union_size, weak_paths=1):
         weak = [b for b in weak if b not in pair]
         antennas.append(user_channel(rng, pair, weak))
     return srs_beats(antennas), pairs, antennas
+
+
+def pooled_rbg(rng, union_size):
+    # the users' two strongest beams all come from a pool that they cover, and each
+    # user's weak path lies outside it, so the padding takes the strongest weak paths
+    order = [int(b) for b in rng.permutation(BEAMS)]
+    pool, outside = order[:union_size], order[union_size:]
+    pairs = []
+    for u in range(USERS):
+        if 2 * u + 1 < union_size:
+            pairs.append(pool[2 * u:2 * u + 2])
+        elif 2 * u < union_size:
+            pairs.append([pool[2 * u], int(rng.choice(pool[:2 * u]))])
+        else:
+            pairs.append([int(b) for b in rng.choice(pool, 2, replace=False)])
+    return srs_beats([user_channel(rng, pair, [outside[u]]) for u, pair in enumerate(pairs)])
+
+
+EVEN_BEAMS = [8 * kx + ky for kx in (0, 2, 4, 6) for ky in (0, 2, 4, 6)]
+
+
+def exact_channel(values):
+    # beams of even kx and ky turn by whole quarter turns from antenna to antenna, so
+    # integer beam values give integer samples and the DFT returns them exactly
+    x = plane_waves([(beam, abs(v), np.angle(v)) for beam, v in values.items() if v])
+    samples = quantize(x)
+    if np.abs(np.array([complex(*s) for s in samples]) - x).max() > 1e-6:
+        raise ValueError("samples beyond 12 bits")
+    return samples

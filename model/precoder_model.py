@@ -21,10 +21,6 @@ def sat(x, bits):
     return max(-top - 1, min(top, x))
 
 
-def csat(v, bits):
-    return (sat(v[0], bits), sat(v[1], bits))
-
-
 def msb(x):
     return x.bit_length() - 1
 
@@ -60,6 +56,38 @@ def rot(x, m):
     return v
 
 
+# saturation counts, and the kinds lifted to no limit
+
+class Limiter:
+    def __init__(self, lifted=()):
+        self.lifted = set(lifted)
+        self.events = {}
+
+    def sat(self, x, bits, kind):
+        limited = sat(x, bits)
+        if limited == x:
+            return x
+        self.events[kind] = self.events.get(kind, 0) + 1
+        return x if kind in self.lifted else limited
+
+    def csat(self, v, bits, kind):
+        return (self.sat(v[0], bits, kind), self.sat(v[1], bits, kind))
+
+
+# bits of the limits mask, with the kinds that each one lifts
+LIMITS = (
+    ("dft_saturation", ("dft",)),
+    ("l_saturation", ("L",)),
+    ("substitution_saturation", ("Z", "Z'", "Y")),
+    ("weight_saturation", ("Wn",)),
+    ("zero_gram", ()),
+)
+
+
+def limit_bit(name):
+    return [entry[0] for entry in LIMITS].index(name)
+
+
 def signed(x, bits):
     x &= (1 << bits) - 1
     return x - (1 << bits) if x >> (bits - 1) else x
@@ -91,7 +119,7 @@ def pack32(values):
 
 # two-dimensional dft
 
-def dft8(values):
+def dft8(values, limiter):
     out = []
     for k in range(8):
         acc_re = acc_im = 0
@@ -99,32 +127,28 @@ def dft8(values):
             v = rot(x, (-n * k) % 8)
             acc_re += v[0]
             acc_im += v[1]
-        out.append(csat(((acc_re + (1 << 18)) >> 19, (acc_im + (1 << 18)) >> 19), 12))
+        out.append(limiter.csat(((acc_re + (1 << 18)) >> 19, (acc_im + (1 << 18)) >> 19), 12, "dft"))
     return out
 
 
-def dft2(beats):
-    deal = []
-    for u in range(USERS):
-        rows = [dft8(unpack24(beats[8 * u + r])) for r in range(8)]
-        for kx in range(8):
-            deal.append(pack24(dft8([rows[r][kx] for r in range(8)])))
-    return deal
-
-
-def beams_of(deal):
+def dft2(beats, limiter):
     beams = [[None] * BEAMS for _ in range(USERS)]
     for u in range(USERS):
+        rows = [dft8(unpack24(beats[8 * u + r]), limiter) for r in range(8)]
         for kx in range(8):
-            for ky, v in enumerate(unpack24(deal[8 * u + kx])):
+            column = dft8([rows[r][kx] for r in range(8)], limiter)
+            for ky, v in enumerate(column):
                 beams[u][8 * kx + ky] = v
     return beams
 
 
+def deal_beats(beams):
+    return [pack24(beams[u][8 * kx:8 * kx + 8]) for u in range(USERS) for kx in range(8)]
+
+
 # beam selection and union
 
-def select(deal):
-    beams = beams_of(deal)
+def select(beams):
     power = [[i * i + q * q for i, q in beams[u]] for u in range(USERS)]
 
     top = []
@@ -133,6 +157,7 @@ def select(deal):
         top.append(order[:2])
 
     union = set(b for pair in top for b in pair)
+    size = len(union)
     total = [sum(power[u][b] for u in range(USERS)) for b in range(BEAMS)]
     padding = []
     while len(union) < 8:
@@ -147,24 +172,24 @@ def select(deal):
     sh_h = 14 - msb(max_h) if max_h else 0
     return {
         "beams": beams, "power": power, "top": top, "total": total,
-        "padding": padding, "sel": sel, "B": count, "mask": (1 << count) - 1,
+        "padding": padding, "union": size, "sel": sel, "B": count, "mask": (1 << count) - 1,
         "H": h, "maxH": max_h, "shH": sh_h,
     }
 
 
 # gram matrix
 
-def gram(h, count, loading):
+def gram(h, count, loading, limiter):
     g = [[None] * USERS for _ in range(USERS)]
     for i in range(USERS):
         for j in range(i, USERS):
             acc = (0, 0)
             for s in range(count):
                 p = cmul(h[i][s], conj(h[j][s]))
-                acc = csat((acc[0] + p[0], acc[1] + p[1]), 40)
+                acc = limiter.csat((acc[0] + p[0], acc[1] + p[1]), 40, "G")
             if i == j:
-                acc = csat((acc[0] + loading, acc[1]), 40)
-            g[i][j] = csat(acc, 32)
+                acc = limiter.csat((acc[0] + loading, acc[1]), 40, "G")
+            g[i][j] = limiter.csat(acc, 32, "G")
 
     diag_max = max(g[i][i][0] for i in range(USERS))
     n = 29 - msb(diag_max) if diag_max > 0 else 0
@@ -203,7 +228,7 @@ def rsqrt(power):
 
 # ldl factorization
 
-def ldl(gp, floor):
+def ldl(gp, floor, limiter):
     f = max(floor, 1) << 14
     lower = [[(0, 0)] * USERS for _ in range(USERS)]
     v = [[(0, 0)] * USERS for _ in range(USERS)]
@@ -217,8 +242,8 @@ def ldl(gp, floor):
         for i in range(j, USERS):
             a = gp[i][j]
             for k in range(j):
-                a = csat(csub(a, cshr(cmul(lower[i][k], conj(v[j][k])), 16)), 40)
-            n_col[i][j] = csat(a, 32)
+                a = limiter.csat(csub(a, cshr(cmul(lower[i][k], conj(v[j][k])), 16)), 40, "N")
+            n_col[i][j] = limiter.csat(a, 32, "N")
 
         d[j] = n_col[j][j][0]
         if d[j] < f:
@@ -229,7 +254,7 @@ def ldl(gp, floor):
         lower[j][j] = (1 << 16, 0)
         for i in range(j + 1, USERS):
             v[i][j] = n_col[i][j]
-            lower[i][j] = csat(cshr((n_col[i][j][0] * r[j], n_col[i][j][1] * r[j]), p[j] + 1), 24)
+            lower[i][j] = limiter.csat(cshr((n_col[i][j][0] * r[j], n_col[i][j][1] * r[j]), p[j] + 1), 24, "L")
 
     return {"N": n_col, "L": lower, "V": v, "D": d, "r": r, "p": p,
             "floor": f, "clamped": clamped}
@@ -237,7 +262,7 @@ def ldl(gp, floor):
 
 # substitution
 
-def substitute(h, sh_h, lower, r, p, count):
+def substitute(h, sh_h, lower, r, p, count, limiter):
     y = [[(0, 0)] * count for _ in range(USERS)]
     z_all = []
     for s in range(count):
@@ -245,16 +270,16 @@ def substitute(h, sh_h, lower, r, p, count):
         for i in range(USERS):
             a = cshr(h[i][s], -sh_h)
             for k in range(i):
-                a = csat(csub(a, cshr(cmul(lower[i][k], z[k]), 16)), 40)
-            z[i] = csat(a, 32)
+                a = limiter.csat(csub(a, cshr(cmul(lower[i][k], z[k]), 16)), 40, "Z")
+            z[i] = limiter.csat(a, 32, "Z")
 
-        zs = [csat(cshr((z[i][0] * r[i], z[i][1] * r[i]), p[i] - 13), 32) for i in range(USERS)]
+        zs = [limiter.csat(cshr((z[i][0] * r[i], z[i][1] * r[i]), p[i] - 13), 32, "Z'") for i in range(USERS)]
 
         for i in reversed(range(USERS)):
             a = zs[i]
             for k in range(i + 1, USERS):
-                a = csat(csub(a, cshr(cmul(conj(lower[k][i]), y[k][s]), 16)), 40)
-            y[i][s] = csat(a, 32)
+                a = limiter.csat(csub(a, cshr(cmul(conj(lower[k][i]), y[k][s]), 16)), 40, "Y")
+            y[i][s] = limiter.csat(a, 32, "Y")
         z_all.append((z, zs))
 
     y_max = max(max(abs(v[0]), abs(v[1])) for row in y for v in row)
@@ -263,7 +288,7 @@ def substitute(h, sh_h, lower, r, p, count):
 
 # normalization
 
-def normalize(y, count, y_max):
+def normalize(y, count, y_max, limiter):
     k = max(0, msb(y_max) - 15) if y_max else 0
     small = [[cshr(v, k) for v in row] for row in y]
     power = [sum(v[0] * v[0] + v[1] * v[1] for v in row) for row in small]
@@ -279,14 +304,14 @@ def normalize(y, count, y_max):
         scale[u], q[u] = rsqrt(power[u])
         for s in range(count):
             re, im = small[u][s]
-            wn[s][u] = (sat((re * scale[u]) >> (q[u] + 1), 16),
-                        sat((-im * scale[u]) >> (q[u] + 1), 16))
+            wn[s][u] = (limiter.sat((re * scale[u]) >> (q[u] + 1), 16, "Wn"),
+                        limiter.sat((-im * scale[u]) >> (q[u] + 1), 16, "Wn"))
     return {"k": k, "y": small, "P": power, "R": scale, "q": q, "zero": zero, "Wn": wn}
 
 
 # mapping to antennas
 
-def mapping(wn, sel):
+def mapping(wn, sel, limiter):
     kx = [b >> 3 for b in sel] + [0] * (SLOTS - len(sel))
     ky = [b & 7 for b in sel] + [0] * (SLOTS - len(sel))
     weights = [[None] * USERS for _ in range(BEAMS)]
@@ -298,8 +323,8 @@ def mapping(wn, sel):
                     v = rot(wn[s][u], (-(col * kx[s] + row * ky[s])) % 8)
                     acc_re += v[0]
                     acc_im += v[1]
-                weights[8 * row + col][u] = csat(((acc_re + (1 << 18)) >> 19,
-                                                  (acc_im + (1 << 18)) >> 19), 16)
+                weights[8 * row + col][u] = limiter.csat(((acc_re + (1 << 18)) >> 19,
+                                                          (acc_im + (1 << 18)) >> 19), 16, "w")
     return weights
 
 
@@ -308,30 +333,50 @@ def weight_beats(weights):
             for u in range(USERS) for row in range(8)]
 
 
-def solve_rbg(beats, loading, floor):
-    deal = dft2(beats)
-    selection = select(deal)
+def limit_mask(result):
+    events = result["saturations"]
+    reached = [any(events.get(kind, 0) for kind in kinds) for _, kinds in LIMITS]
+    reached[limit_bit("zero_gram")] = all(v == (0, 0) for row in result["G"] for v in row if v is not None)
+    return sum(1 << bit for bit, hit in enumerate(reached) if hit)
+
+
+def solve_rbg(beats, loading, floor, lifted=()):
+    # lifted kinds keep their full width instead of saturating, and the weights are then
+    # the model's alone, not the datapath's
+    limiter = Limiter(lifted)
+    beams = dft2(beats, limiter)
+    selection = select(beams)
     count = selection["B"]
     h = selection["H"]
-    g, n, gp = gram(h, count, loading)
-    factor = ldl(gp, floor)
-    y, y_max, z_all = substitute(h, selection["shH"], factor["L"], factor["r"], factor["p"], count)
-    norm = normalize(y, count, y_max)
-    weights = mapping(norm["Wn"], selection["sel"])
+    g, n, gp = gram(h, count, loading, limiter)
+    factor = ldl(gp, floor, limiter)
+    y, y_max, z_all = substitute(h, selection["shH"], factor["L"], factor["r"], factor["p"], count, limiter)
+    norm = normalize(y, count, y_max, limiter)
+    weights = mapping(norm["Wn"], selection["sel"], limiter)
     result = dict(selection)
     result.update(factor)
     result.update(norm)
     result.update({
-        "loading": loading, "cfg_floor": floor, "deal": deal,
+        "loading": loading, "cfg_floor": floor, "deal": deal_beats(beams),
         "G": g, "n": n, "Gp": gp, "Y": y, "y_max": y_max, "Z": z_all,
         "weights": weights, "out": weight_beats(weights),
         "clamps": len(factor["clamped"]), "zero_users": len(norm["zero"]),
+        "saturations": dict(limiter.events),
     })
+    result["limits"] = limit_mask(result)
     return result
 
 
+def copy_wait(sel):
+    # beam 8 kx + ky lies in word 3 kx + j of a user's channel data, and slot s can only be
+    # filled once that word has been read
+    words = [3 * (b >> 3) + (0 if b & 7 < 2 else 1 if b & 7 < 5 else 2) for b in sel]
+    return max(w - s for s, w in enumerate(words))
+
+
 def meta_word(result):
-    return ((result["loading"] & 0xFFFFFF) << 40 | (result["cfg_floor"] & 0xFFFF) << 24
+    return (copy_wait(result["sel"]) << 80 | result["union"] << 72 | result["limits"] << 64
+            | (result["loading"] & 0xFFFFFF) << 40 | (result["cfg_floor"] & 0xFFFF) << 24
             | result["B"] << 16 | result["clamps"] << 8 | result["zero_users"])
 
 
@@ -376,7 +421,7 @@ def load_case(name, directory=CASE_DIR):
     meta = read_hex(os.path.join(directory, name + ".meta.hex"))
     rbgs = []
     for index, word in enumerate(meta):
-        rbgs.append((beats[64 * index:64 * index + 64], word >> 40, (word >> 24) & 0xFFFF))
+        rbgs.append((beats[64 * index:64 * index + 64], (word >> 40) & 0xFFFFFF, (word >> 24) & 0xFFFF))
     return rbgs
 
 
@@ -450,7 +495,11 @@ def dump(result, out=sys.stdout):
     line("weight beats (user, row)")
     for index, word in enumerate(result["out"]):
         line("  %d %d %s" % (index >> 3, index & 7, hexs(word, 256)))
-    line("meta %s" % hexs(meta_word(result), 64))
+    line("")
+    line("saturations %s" % (" ".join("%s %d" % item for item in sorted(result["saturations"].items())) or "none"))
+    line("limits %s" % (" ".join(name for bit, (name, _) in enumerate(LIMITS) if result["limits"] >> bit & 1)
+                        or "none"))
+    line("meta %s" % hexs(meta_word(result), 80))
 
 
 def main():

@@ -8,7 +8,9 @@ module precoder_tb;
   localparam int CASE_CONFIG   = 3;
   localparam int CASE_PADDED   = 4;
   localparam int CASE_AMPLITUDE = 5;
-  localparam int CASES         = 6;
+  localparam int CASE_BEAMS    = 6;
+  localparam int CASE_LIMITS   = 7;
+  localparam int CASES         = 8;
   localparam int MAX_RBGS      = 32;
 
   localparam logic [11:0] ADDR_ID           = 12'h000;
@@ -182,7 +184,7 @@ module precoder_tb;
   // vectors, case c RBG i beat b at line (c * MAX_RBGS + i) * 64 + b
   logic [191:0] case_inputs  [0:CASES*MAX_RBGS*64-1];
   logic [255:0] case_outputs [0:CASES*MAX_RBGS*64-1];
-  logic [63:0]  case_metas   [0:CASES*MAX_RBGS-1];
+  logic [87:0]  case_metas   [0:CASES*MAX_RBGS-1];
   int case_rbgs [0:CASES-1];
 
   function automatic logic [191:0] case_in(int case_id, int index, int beat);
@@ -193,7 +195,7 @@ module precoder_tb;
     return case_outputs[(case_id * MAX_RBGS + index) * 64 + beat];
   endfunction
 
-  function automatic logic [63:0] case_meta(int case_id, int index);
+  function automatic logic [87:0] case_meta(int case_id, int index);
     return case_metas[case_id * MAX_RBGS + index];
   endfunction
 
@@ -204,7 +206,9 @@ module precoder_tb;
       CASE_REVIEW:   return "review";
       CASE_CONFIG:   return "config";
       CASE_PADDED:   return "padded";
-      default:       return "amplitude";
+      CASE_AMPLITUDE: return "amplitude";
+      CASE_BEAMS:    return "beams";
+      default:       return "limits";
     endcase
   endfunction
 
@@ -221,7 +225,7 @@ module precoder_tb;
     for (int c = 0; c < CASES; c++) begin
       case_rbgs[c] = 0;
       for (int i = 0; i < MAX_RBGS; i++) begin
-        logic [63:0] meta;
+        logic [87:0] meta;
         meta = case_meta(c, i);
         if (!$isunknown(meta) && meta[23:16] >= 8 && meta[23:16] <= 16 && case_rbgs[c] == i)
           case_rbgs[c] = i + 1;
@@ -234,6 +238,8 @@ module precoder_tb;
     if (case_rbgs[CASE_AMPLITUDE] != 14)
       fail($sformatf("amplitude case holds %0d RBGs, not 14", case_rbgs[CASE_AMPLITUDE]));
     if (case_rbgs[CASE_REVIEW] < 4) fail($sformatf("review case holds %0d RBGs", case_rbgs[CASE_REVIEW]));
+    if (case_rbgs[CASE_BEAMS] != 15) fail($sformatf("beams case holds %0d RBGs, not 15", case_rbgs[CASE_BEAMS]));
+    if (case_rbgs[CASE_LIMITS] != 8) fail($sformatf("limits case holds %0d RBGs, not 8", case_rbgs[CASE_LIMITS]));
   endtask
 
   // expected traffic and counters
@@ -245,6 +251,7 @@ module precoder_tb;
   int exp_zero_norms = 0;
   int exp_done = 0;
   int beat_errors = 0;
+  int rbg_first_errors = 0;
 
   task automatic clear_expected_counts();
     exp_order_errors = 0;
@@ -279,6 +286,26 @@ module precoder_tb;
   // core reset state
   int core_reset_edges = 0;
 
+  // bits [68:64] of the meta, the limits that the model reaches in the RBG
+  function automatic string limit_name(int bit_index);
+    case (bit_index)
+      0:       return "dft_saturation";
+      1:       return "l_saturation";
+      2:       return "substitution_saturation";
+      3:       return "weight_saturation";
+      default: return "zero_gram";
+    endcase
+  endfunction
+
+  function automatic void report_limits(rbg_ref_t rbg);
+    logic [87:0] meta;
+    meta = case_meta(rbg.case_id, rbg.index);
+    for (int b = 0; b < 5; b++)
+      if (meta[64 + b] === 1'b1)
+        $display("BENCH LIMIT %s reached in %s RBG %0d, weights equal to the model",
+                 limit_name(b), case_name(rbg.case_id), rbg.index);
+  endfunction
+
   function automatic void check_weight_beat();
     rbg_ref_t ref_rbg;
     logic [255:0] expected;
@@ -290,6 +317,7 @@ module precoder_tb;
       return;
     end
     ref_rbg = expect_q[0];
+    if (expect_beat == 0) rbg_first_errors = beat_errors;
     user = expect_beat / 8;
     row = expect_beat % 8;
     expected = case_out(ref_rbg.case_id, ref_rbg.index, expect_beat);
@@ -309,6 +337,7 @@ module precoder_tb;
     if (bist_hold && ingress_open && weight_rbg == ingress_tag) ingress_open = 1'b0;
     expect_beat++;
     if (expect_beat == 64) begin
+      if (beat_errors == rbg_first_errors) report_limits(ref_rbg);
       void'(expect_q.pop_front());
       expect_beat = 0;
       exp_done++;
@@ -644,7 +673,7 @@ module precoder_tb;
 
   task automatic open_rbg(input int case_id, input int index, input int tag);
     rbg_ref_t ref_rbg;
-    logic [63:0] meta;
+    logic [87:0] meta;
     meta = case_meta(case_id, index);
     ref_rbg.case_id = case_id;
     ref_rbg.index = index;
@@ -701,7 +730,7 @@ module precoder_tb;
   task automatic send_rbg(input int case_id, input int index, input int tag, input int beats = 64,
                           input int max_gap = 0, input int fixed_gap = 0,
                           input int stall_after = -1, input int stall_cycles = 0,
-                          input bit next_cfg = 1'b0, input logic [63:0] next_meta = '0);
+                          input bit next_cfg = 1'b0, input logic [87:0] next_meta = '0);
     rbg_request_case = case_id;
     rbg_request_index = index;
     rbg_request_tag = tag;
@@ -724,7 +753,7 @@ module precoder_tb;
   endtask
 
   function automatic bit cfg_matches(rbg_ref_t rbg);
-    logic [63:0] meta;
+    logic [87:0] meta;
     meta = case_meta(rbg.case_id, rbg.index);
     return meta[63:40] === cfg_loading && meta[39:24] === cfg_floor;
   endfunction
@@ -733,8 +762,8 @@ module precoder_tb;
   // overlap, a change is written while the RBG before it streams
   task automatic stream(input rbg_ref_t rbgs[$], input int max_gap = 0, input bit overlap = 1'b0);
     for (int j = 0; j < rbgs.size(); j++) begin
-      logic [63:0] meta;
-      logic [63:0] next;
+      logic [87:0] meta;
+      logic [87:0] next;
       bit change;
       meta = case_meta(rbgs[j].case_id, rbgs[j].index);
       wait (!cfg_request);
@@ -1122,14 +1151,88 @@ module precoder_tb;
     finish_run();
   endtask
 
+  // schedule of an RBG that enters an idle block with weight_ready high: the count of partition p
+  // starts COUNT_START + p/2 cycles after the last SRS beat, later by the union's two passes when
+  // it is padded, and ends COUNT_END - p/2 cycles before the last weight beat
+  localparam int COUNT_START = 315;
+  localparam int COUNT_END = 6;
+  localparam int SUM_PASS = 297;
+  localparam int PAD_PASS = 69;
+
+  function automatic int rbg_count(input int beams, input int copy_wait);
+    return 2803 + 109 * beams + 35 * (beams % 2) + copy_wait;
+  endfunction
+
+  // the beams case's first eleven RBGs (B = 8 with unions of 8, 5 and 2, then B = 9 to 16), each
+  // alone in an idle block, so that every partition takes at least one
+  localparam int SCHEDULE_RBGS = 11;
+
+  task automatic check_schedule();
+    ready_mode = READY_HIGH;
+    for (int j = 0; j < SCHEDULE_RBGS; j++) begin
+      logic [87:0] meta;
+      logic [31:0] cycles_max;
+      int index;
+      int beams;
+      int union_size;
+      int copy_wait;
+      int partition;
+      int passes;
+      int first_expected;
+      int count_expected;
+      longint unsigned transfers;
+      longint unsigned srs_last;
+      longint unsigned weight_first;
+      longint unsigned weight_last;
+      index = j;
+      meta = case_meta(CASE_BEAMS, index);
+      beams = int'(meta[23:16]);
+      union_size = int'(meta[79:72]);
+      copy_wait = int'(meta[87:80]);
+      partition = rbgs_opened % 8;
+      passes = (union_size < 8) ? SUM_PASS + PAD_PASS * (8 - union_size) : 0;
+
+      apb_write(ADDR_CTRL, 32'h0000_0001);
+      clear_expected_counts();
+      #400.0;
+
+      transfers = weight_transfers;
+      send_rbg(CASE_BEAMS, index, j);
+      srs_last = last_srs_cycle;
+      wait (weight_transfers > transfers);
+      weight_first = last_weight_cycle;
+      wait (weight_transfers == transfers + 64);
+      weight_last = last_weight_cycle;
+      #500.0;
+      apb_read(ADDR_RBG_CYCLES, cycles_max);
+
+      count_expected = int'(weight_last - srs_last) - (COUNT_START + partition / 2 + passes)
+                       - (COUNT_END - partition / 2);
+      first_expected = COUNT_START + passes + rbg_count(beams, copy_wait) + COUNT_END - 63 * 4;
+      $display("BENCH SCHEDULE beams RBG %0d (B %0d, union %0d, d %0d, partition %0d): first weight beat %0d, expected %0d, %s",
+               index, beams, union_size, copy_wait, partition, weight_first - srs_last, first_expected,
+               $sformatf("RBG_CYCLES_MAX %0d, expected %0d", cycles_max, count_expected));
+      if (int'(weight_first - srs_last) != first_expected)
+        fail($sformatf("beams RBG %0d: first weight beat %0d cycles after the last SRS beat, expected %0d",
+                       index, weight_first - srs_last, first_expected));
+      if (int'(cycles_max) != count_expected)
+        fail($sformatf("beams RBG %0d: RBG_CYCLES_MAX %0d, expected %0d from its SRS and weight beats",
+                       index, cycles_max, count_expected));
+    end
+  endtask
+
   // union sizes and random channels, with random gaps and weight_ready
   task automatic test_union();
     rbg_ref_t rbgs[$];
-    watchdog_ns = 200000.0;
+    watchdog_ns = 300000.0;
+    check_schedule();
     source_garbage = 1'b1;
     ready_mode = READY_RANDOM;
     for (int round = 0; round < 3; round++) begin
-      for (int i = 0; i < 6; i++) rbgs.push_back(make_ref(CASE_UNION, i, 0));
+      for (int i = 0; i < 6; i++) begin
+        rbgs.push_back(make_ref(CASE_UNION, i, 0));
+        if (6 * round + i < case_rbgs[CASE_BEAMS]) rbgs.push_back(make_ref(CASE_BEAMS, 6 * round + i, 0));
+      end
       for (int i = 0; i < 3; i++) rbgs.push_back(make_ref(CASE_WORKLOAD, $urandom_range(0, 15), 0));
     end
     for (int i = 0; i < 6; i++) rbgs.push_back(make_ref(CASE_UNION, 5 - i, 0));
@@ -1202,6 +1305,14 @@ module precoder_tb;
     ready_mode = READY_HIGH;
     foreach (rbgs[i]) rbgs[i].tag = 100 + i;
     stream(rbgs, 2, 1'b1);
+
+    // the limits case, each RBG under its own configuration
+    rbgs.delete();
+    for (int i = 0; i < case_rbgs[CASE_LIMITS]; i++) rbgs.push_back(make_ref(CASE_LIMITS, i, 50 + i));
+    stream(rbgs, 0, 1'b1);
+    wait_drained(100000.0);
+    #800.0;
+    check_counters("after the limits case");
     finish_run();
   endtask
 
