@@ -266,8 +266,8 @@ changes nothing. Reserved bits read zero.
 
 ``STATUS``, the counters and ``PHASE`` are copies of core state, renewed
 through a handshake about every 100 ns. A read returns a copy at most 400 ns
-old. A ``clear`` reaches the core within 400 ns, and an event that the core
-counts after that is counted again.
+old, also while the core is in reset. A ``clear`` reaches the core within
+400 ns, and an event that the core counts after that is counted again.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -604,9 +604,10 @@ Each of the three domains can be reset alone.
    * - reset
      - effect
    * - ``rst_n`` (core)
-     - Discards every RBG in flight, clears the core's counters and flags,
-       aborts a running BIST engine, and holds ``srs_ready`` and
-       ``weight_valid`` low. After release, ``srs_ready`` rises only once
+     - Discards every RBG in flight, clears the core's counters and flags
+       (and within 400 ns their copies in ``STATUS`` and the counters),
+       stops a running March C- run (Resets during a BIST session), and
+       holds ``srs_ready`` and ``weight_valid`` low. After release, ``srs_ready`` rises only once
        the configuration has been reloaded from the APB domain and has
        reached every partition (``STATUS.cfg_loaded``). The APB registers
        keep their values.
@@ -737,3 +738,91 @@ reads done always carries the final fail flags.
 March C- runs on each SRAM as ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1)
 down(r1,w0) up(r0)`` with all-zero and all-one 64-bit words, about 2,600
 cycles.
+
+Resets during a BIST session
+----------------------------
+
+A BIST session belongs to the TAP, and no reset reaches the state of another
+domain. Each of the three resets can therefore be asserted alone while a
+session waits, runs or is done. The table gives the outcome for a session
+whose engines are running. A session that waits or is done behaves in the
+same way, except where the text below says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - session
+     - status through the TAP
+     - registers through APB
+   * - ``rst_n``
+     - The March C- run stops at the first ``clk`` edge after the assertion,
+       and the SRAM contents are undefined. The session is not ended,
+       because the TAP still holds MBIST. Once the core has left reset and
+       the block is idle, the engines run March C- again from its first
+       element.
+     - Idle with zero fail flags while the core is in reset, from the
+       Capture-DR on the fourth rising ``tap_tck`` edge after the assertion.
+       After the release the state reads waiting, running and done, and done
+       carries the fail flags of the complete run.
+     - ``CFG_LOADING`` and ``CFG_FLOOR`` keep their values.
+       ``STATUS.cfg_loaded`` reads 0 until the configuration has been
+       reloaded. ``STATUS`` and the counters are cleared as after any core
+       reset (release 1.1 differs, see below).
+   * - ``apb_presetn``
+     - Goes on unchanged.
+     - Unaffected, the state and the fail flags alike.
+     - Every register returns to its reset value. ``STATUS``, the counters
+       and ``PHASE`` read zero until their next renewal, at most 400 ns after
+       the release, and then read the core's state again.
+   * - ``tap_trst_n``
+     - Ends at the assertion. The engines stop, the SRAMs return to the
+       functional path and the deal resumes with the configuration that the
+       core still holds.
+     - The TAP is in Test-Logic-Reset with ``IDCODE`` loaded. Loading MBIST
+       again starts a new session, whose first Capture-DR reads idle with
+       zero fail flags.
+     - Unaffected.
+
+With the block idle at the release of ``rst_n``, the session waits from
+``clk`` edge 3 after the release, runs from edge 43 and is done from edge
+2615. The waiting state therefore lasts about one ``tap_tck`` cycle, and a
+controller that polls Capture-DR will usually read idle, then running. A
+session that waits with RBGs in flight loses them to the core reset like any
+other RBG, so it follows the same course after the release. A session that
+is done when ``rst_n`` is asserted also reads idle during the reset and runs
+March C- again after it.
+
+``srs_ready`` stays low while the session lasts, however long it is done,
+and rises only after the TAP loads another instruction. The first transfer
+on each port is made at the rising edge of the port's clock given below,
+counted from the release of the reset unless the table says otherwise. As in
+the reset table above, each figure holds for an edge that meets the setup
+or recovery time of the first synchronizer stage, and otherwise comes one
+edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - SRS (``clk``)
+     - APB (``apb_pclk``)
+     - TAP (``tap_tck``)
+   * - ``rst_n``
+     - Edge 5 after the ``tap_tck`` edge that leaves Update-IR of the next
+       instruction. A beat offered earlier waits.
+     - Edge 2 for a setup phase at edge 1. Accesses take no wait states
+       during the reset either.
+     - Edge 1, since the TAP is not reset.
+   * - ``apb_presetn``
+     - As for ``rst_n``.
+     - Edge 4. ``apb_pready`` falls with the assertion and is low at edges 1
+       to 3.
+     - Edge 1.
+   * - ``tap_trst_n``
+     - ``srs_ready`` rises at edge 11 + 2c after the assertion, where c is
+       the column of the partition in turn for the next RBG, so at edge 17 at
+       the latest. It rises at edge 5 when the session was waiting or done.
+       A beat offered at the release is transferred within two edges.
+     - Edge 2 for a setup phase at edge 1.
+     - Edge 1 leaves Test-Logic-Reset, as the reset table above says.

@@ -486,6 +486,20 @@ module precoder_tb;
       fail("tap_tdo unknown in a shift state");
   end
 
+  // the rising edges that leave Capture-DR and Update-IR
+  real tap_capture_ns = 0.0;
+  real tap_update_ir_ns = 0.0;
+
+  always @(posedge tap_tck) begin
+    if (tap_state == TAP_CAPTURE_DR) tap_capture_ns = $realtime;
+    if (tap_state == TAP_UPDATE_IR) tap_update_ir_ns = $realtime;
+  end
+
+  // rising edges of a clock after from_ns, up to and including the edge at at_ns
+  function automatic int edges_after(real from_ns, real at_ns, real period);
+    return int'($ceil((at_ns - from_ns) / period - 0.001));
+  endfunction
+
   // watchdog
   initial begin
     #1.0;
@@ -996,6 +1010,7 @@ module precoder_tb;
   logic [31:0] bist_final_flags = '0;
   bit bist_final_seen = 1'b0;
   int bist_rank = 0;
+  bit bist_restart = 1'b0;
 
   function automatic int bist_state_rank(logic [1:0] state);
     case (state)
@@ -1025,8 +1040,16 @@ module precoder_tb;
       fail("BIST state unknown");
       return;
     end
-    if (bist_state_rank(state) < bist_rank)
-      fail($sformatf("BIST state went back to %s", bist_state_name(state)));
+    if (bist_state_rank(state) < bist_rank) begin
+      // a core reset sends a session back to idle once, and it then runs again from the start
+      if (bist_restart && state == BIST_IDLE) begin
+        bist_rank = 0;
+        bist_restart = 1'b0;
+        bist_final_seen = 1'b0;
+      end else begin
+        fail($sformatf("BIST state went back to %s", bist_state_name(state)));
+      end
+    end
     if (bist_state_rank(state) > bist_rank) bist_rank = bist_state_rank(state);
     if (state == BIST_WAITING || state == BIST_RUNNING) bist_hold = 1'b1;
     if ((state == BIST_RUNNING || state == BIST_DONE) && (expect_q.size() > 0 || ingress_open))
@@ -1059,9 +1082,9 @@ module precoder_tb;
     fail($sformatf("BIST did not reach %s", bist_state_name(target)));
   endtask
 
-  task automatic bist_complete(input logic [31:0] expect_flags);
+  task automatic bist_complete(input logic [31:0] expect_flags, input bit poll_full = 1'b1);
     logic [1:0] state;
-    bist_wait_for(BIST_DONE, 1'b1, expect_flags, 60);
+    bist_wait_for(BIST_DONE, poll_full, expect_flags, poll_full ? 60 : 400);
     repeat (2) bist_capture(1'b1, expect_flags, state);
     if (state != BIST_DONE) fail("BIST left done while the session lasted");
   endtask
@@ -1681,13 +1704,233 @@ module precoder_tb;
     finish_run();
   endtask
 
-  // one scratch SRAM with a stuck bit
+  // the fail flag of the scratch SRAM of partition 5
+  localparam logic [31:0] STUCK_FLAG = 32'd1 << (4 * 5 + 2);
+
+  // a read whose setup phase is the next rising apb_pclk edge
+  task automatic apb_read_next_edge(input logic [11:0] addr, output logic [31:0] data, output logic slverr);
+    apb_access(1'b0, addr, '0, data, slverr, apb_pclk === 1'b0);
+  endtask
+
+  // the rising edge of each port's clock, counted from the reset edge, at which the port first responds
+  localparam int IDLE_CAPTURE_EDGE = 4;
+  localparam int APB_EDGE_AFTER_CORE_RESET = 2;
+  localparam int APB_EDGE_AFTER_APB_RESET = 4;
+  localparam int APB_EDGE_AFTER_TRST = 2;
+  localparam int SRS_EDGE_AFTER_UPDATE = 5;
+  localparam int SRS_EDGE_AFTER_TRST = 11;
+  localparam int SRS_EDGE_AFTER_TRST_RELEASE = 2;
+
+  // a session whose engines have run for a while
+  task automatic bist_start_running();
+    bist_start();
+    bist_wait_for(BIST_RUNNING, 1'b0, 32'd0, 80);
+    #500.0;
+  endtask
+
+  // polls the session to done, with the edge that captured it
+  task automatic bist_poll_done(output real done_ns);
+    logic [1:0] state;
+    state = BIST_IDLE;
+    for (int i = 0; i < 400 && state != BIST_DONE; i++) bist_capture(1'b0, 32'd0, state);
+    done_ns = tap_capture_ns;
+  endtask
+
+  // another instruction ends the session and lets the beat offered since the reset in
+  task automatic bist_end_session(input longint unsigned transfers, input string reset);
+    if (srs_transfers != transfers) fail($sformatf("SRS beat taken in a BIST session after %s", reset));
+    tap_load_ir(IR_BYPASS);
+    wait (srs_transfers > transfers);
+    if (edges_after(tap_update_ir_ns, last_srs_ns, period_ns) != SRS_EDGE_AFTER_UPDATE)
+      fail($sformatf("first SRS beat after %s taken %0d clk edges after Update-IR, expected %0d", reset,
+                     edges_after(tap_update_ir_ns, last_srs_ns, period_ns), SRS_EDGE_AFTER_UPDATE));
+  endtask
+
+  // rst_n alone while the engines run: they start March C- again from the first element, so done
+  // comes a whole run after the release
+  task automatic bist_core_reset();
+    logic [1:0] state;
+    logic [31:0] data;
+    logic slverr;
+    real assert_ns;
+    real release_ns;
+    real done_ns;
+    longint unsigned transfers;
+    bist_start_running();
+    @(posedge tap_tck);
+    #1.0;
+    rst_n = 1'b0;
+    assert_ns = $realtime;
+    bist_restart = 1'b1;
+    clear_expected_counts();
+    fork
+      begin
+        @(posedge tap_tck);
+        bist_capture(1'b1, 32'd0, state);
+        if (state != BIST_IDLE || edges_after(assert_ns, tap_capture_ns, 40.0) != IDLE_CAPTURE_EDGE)
+          fail($sformatf("BIST %s at tck edge %0d of a core reset, expected idle at edge %0d", bist_state_name(state),
+                         edges_after(assert_ns, tap_capture_ns, 40.0), IDLE_CAPTURE_EDGE));
+      end
+      begin
+        apb_expect(ADDR_LOADING, 32'hFFFF_FFFF, {8'd0, cfg_loading}, "CFG_LOADING during core reset");
+        apb_expect(ADDR_FLOOR, 32'hFFFF_FFFF, {16'd0, cfg_floor}, "CFG_FLOOR during core reset");
+        // the copies of core state are at most 400 ns old, and the core's flags and counters
+        // are cleared by its reset
+        apb_expect(ADDR_STATUS, 32'h0000_0100, 32'd0, "STATUS.cfg_loaded during core reset");
+        while ($realtime < assert_ns + 400.0) @(posedge apb_pclk);
+        apb_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'd0, "STATUS 400 ns into a core reset");
+        apb_expect(ADDR_ORDER_ERRORS, 32'hFFFF_FFFF, 32'd0, "ORDER_ERRORS 400 ns into a core reset");
+      end
+    join
+
+    // the beat is up before the release; it opens no RBG, so the next session need not wait
+    transfers = srs_transfers;
+    fork
+      stray_beat(3, 2, 70);
+    join_none
+    repeat (2) @(negedge clk);
+    #0.21;
+    rst_n = 1'b1;
+    release_ns = $realtime;
+    bist_restart = 1'b0;
+    fork
+      begin
+        apb_read_next_edge(ADDR_LOADING, data, slverr);
+        if (slverr !== 1'b0 || data !== {8'd0, cfg_loading}) fail($sformatf("CFG_LOADING reads %h after core reset", data));
+        if (edges_after(release_ns, apb_last_end_ns, 10.0) != APB_EDGE_AFTER_CORE_RESET)
+          fail($sformatf("first APB read after core reset ended at edge %0d, expected %0d",
+                         edges_after(release_ns, apb_last_end_ns, 10.0), APB_EDGE_AFTER_CORE_RESET));
+        apb_expect(ADDR_ORDER_ERRORS, 32'hFFFF_FFFF, 32'd0, "ORDER_ERRORS in the read that follows a core reset");
+      end
+      begin
+        bist_poll_done(done_ns);
+        if (done_ns - release_ns < 2560.0 * period_ns)
+          fail($sformatf("BIST done %0.0f ns after the core reset, sooner than a whole March C- run", done_ns - release_ns));
+        bist_complete(STUCK_FLAG, 1'b0);
+      end
+    join
+    apb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after core reset");
+    apb_expect(ADDR_FLOOR, 32'hFFFF_FFFF, {16'd0, cfg_floor}, "CFG_FLOOR after core reset");
+    check_counters("after a core reset in a BIST session");
+    bist_end_session(transfers, "a core reset");
+  endtask
+
+  // apb_presetn alone: the session goes on, and the registers take their reset values
+  task automatic bist_apb_reset();
+    logic [1:0] state;
+    logic [31:0] data;
+    logic slverr;
+    real release_ns;
+    longint unsigned transfers;
+    bist_start_running();
+    @(posedge tap_tck);
+    #1.0;
+    apb_presetn = 1'b0;
+    cfg_loading = LOADING_RESET;
+    cfg_floor = FLOOR_RESET;
+    cfg_settle_ns = 1.0e12;
+    #0.1;
+    if (apb_pready !== 1'b0) fail("apb_pready high at the APB reset");
+    bist_capture(1'b0, 32'd0, state);
+    if (state != BIST_RUNNING) fail($sformatf("BIST %s during APB reset", bist_state_name(state)));
+
+    transfers = srs_transfers;
+    fork
+      stray_beat(3, 2, 71);
+    join_none
+    @(negedge apb_pclk);
+    #1.7;
+    apb_presetn = 1'b1;
+    release_ns = $realtime;
+    cfg_settle_ns = release_ns + 20.0 + 128.0 * period_ns;
+    fork
+      begin
+        apb_read_next_edge(ADDR_LOADING, data, slverr);
+        if (slverr !== 1'b0 || data !== {8'd0, LOADING_RESET})
+          fail($sformatf("CFG_LOADING reads %h after APB reset", data));
+        if (edges_after(release_ns, apb_last_end_ns, 10.0) != APB_EDGE_AFTER_APB_RESET)
+          fail($sformatf("first APB read after APB reset ended at edge %0d, expected %0d",
+                         edges_after(release_ns, apb_last_end_ns, 10.0), APB_EDGE_AFTER_APB_RESET));
+        apb_expect(ADDR_FLOOR, 32'hFFFF_FFFF, {16'd0, FLOOR_RESET}, "CFG_FLOOR after APB reset");
+        apb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after APB reset");
+        apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL after APB reset");
+      end
+      begin
+        bist_capture(1'b0, 32'd0, state);
+        if (state != BIST_RUNNING) fail($sformatf("BIST %s after APB reset", bist_state_name(state)));
+        bist_complete(STUCK_FLAG, 1'b0);
+      end
+    join
+    check_counters("after an APB reset in a BIST session");
+    bist_end_session(transfers, "an APB reset");
+  endtask
+
+  // tap_trst_n alone: the session ends and the deal resumes with the configuration it holds; with
+  // partition 0 in turn, its ready reaches the deal through one column stage each way
+  task automatic bist_tap_reset();
+    logic [1:0] state;
+    logic [31:0] data;
+    logic slverr;
+    real assert_ns;
+    real release_ns;
+    bist_start_running();
+    fork
+      begin
+        @(negedge tap_trst_n);
+        assert_ns = $realtime;
+        stray_beat(3, 2, 72);
+        if (edges_after(assert_ns, last_srs_ns, period_ns) != SRS_EDGE_AFTER_TRST)
+          fail($sformatf("first SRS beat after TRST taken at clk edge %0d, expected %0d",
+                         edges_after(assert_ns, last_srs_ns, period_ns), SRS_EDGE_AFTER_TRST));
+
+        // while no beat is offered, srs_ready rises every other cycle
+        wait (tap_trst_n === 1'b1);
+        stray_beat(3, 2, 73);
+        if (edges_after(release_ns, last_srs_ns, period_ns) != SRS_EDGE_AFTER_TRST_RELEASE)
+          fail($sformatf("SRS beat offered at the TRST release taken at clk edge %0d, expected %0d",
+                         edges_after(release_ns, last_srs_ns, period_ns), SRS_EDGE_AFTER_TRST_RELEASE));
+      end
+      begin
+        @(posedge tap_trst_n);
+        release_ns = $realtime;
+        apb_read_next_edge(ADDR_LOADING, data, slverr);
+        if (slverr !== 1'b0 || data !== {8'd0, cfg_loading}) fail($sformatf("CFG_LOADING reads %h after TRST", data));
+        if (edges_after(release_ns, apb_last_end_ns, 10.0) != APB_EDGE_AFTER_TRST)
+          fail($sformatf("first APB read after TRST ended at edge %0d, expected %0d",
+                         edges_after(release_ns, apb_last_end_ns, 10.0), APB_EDGE_AFTER_TRST));
+      end
+      tap_trst_to_shift(60.0);
+    join
+
+    // loading MBIST again starts from idle with zero flags
+    bist_start();
+    bist_capture(1'b1, 32'd0, state);
+    if (state != BIST_IDLE) fail($sformatf("BIST %s at the first capture of a session after TRST", bist_state_name(state)));
+    tap_load_ir(IR_BYPASS);
+  endtask
+
+  // one scratch SRAM with a stuck bit, then a session for each reset alone while the engines run
   task automatic test_bist_stuck();
-    watchdog_ns = 60000.0;
+    rbg_ref_t rbgs[$];
+    watchdog_ns = 80000.0;
     ready_mode = READY_HIGH;
     bist_start();
-    bist_complete(32'd1 << (4 * 5 + 2));
+    bist_complete(STUCK_FLAG);
     tap_load_ir(IR_BYPASS);
+
+    // a written configuration, which the core reset keeps, and an order error, which it clears
+    cfg_write(24'h004000, 16'h0100);
+    stray_beat(3, 2, 64);
+    #800.0;
+    check_counters("before the reset sessions");
+
+    bist_core_reset();
+    bist_apb_reset();
+    bist_tap_reset();
+
+    // partitions 0 to 2 take these, clear of the stuck SRAM of partition 5
+    for (int i = 2; i < 5; i++) rbgs.push_back(make_ref(CASE_WORKLOAD, i, next_tag()));
+    stream(rbgs);
     finish_run();
   endtask
 
