@@ -4,7 +4,7 @@ BUILD := build
 TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
 include tools/tools.mk
-include flow/precoder/precoder.mk
+include flow/precoder/precoder.mk flow/precoder/eco.mk
 include scripts/sim_checks.mk scripts/layout_checks.mk scripts/timing_checks.mk scripts/handoff_checks.mk scripts/ir_report.mk \
 	scripts/block_bist.mk
 
@@ -156,6 +156,15 @@ $(1)-mutants:
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
+# the ECO's function checks read the patched RTL, and the partition's bench takes the patched top
+$(eval $(call signoff_rules,precoder_eco))
+partition-start partition-mutants precoder_eco-start precoder_eco-mutants signoff-partition: $(ECO_RTL_STAMP)
+
+# release 1.1's top, whose bench keeps a run that fails on its RTL (signoff/pending)
+.PHONY: precoder-bench
+precoder-bench:
+	$(call signoff_run,precoder,precoder.bench) --only lock,design,bench
+
 # a routed level: timing, clocks and the layout checks, ahead of the decks and power
 .PHONY: partition-routed precoder-routed
 partition-routed: $(BUILD)/partition/final.def $(BUILD)/partition/final.gds
@@ -187,9 +196,9 @@ own-checks: partition-final precoder-final
 # check reads partition views written from the placed partition, since CI does not route
 CI_JOBS ?= 4
 CI_MUTANT_JOBS ?= 5
-CI_MUTANTS ?= $(foreach level,$(LEVELS),$(level)-mutants)
+CI_MUTANTS ?= partition-mutants precoder_eco-mutants
 CI_STEPS := signoff-lock $(CI_MUTANTS) precoder-early partition-early partition-equiv precoder-equiv check-floorplan-placed \
-	$(foreach level,$(LEVELS),$(level)-start)
+	partition-start precoder_eco-start precoder-bench
 
 .PHONY: check-floorplan-placed
 check-floorplan-placed: $(BUILD)/partition/4_scan_stitch.def

@@ -20,7 +20,7 @@
   "bench": {
     "top": "precoder_tb",
     "files": [
-      "rtl/top/*.sv",
+      "build/eco/rtl/top/*.sv",
       "tb/precoder_tb.sv"
     ],
     "inc": [],
