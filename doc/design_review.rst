@@ -3,8 +3,11 @@ Othrys-PRC design review
 
 Two reviews of the specification found the cases below. Cases 1 to 11 come
 from the review of the plan and 12 to 17 from the second review. Case 18
-came from a failing gate-level run after RTL freeze (run t11). Every case
-has a fix in the specification and a test or run that covers it.
+came from a failing gate-level run after RTL freeze (run t11), cases 19 and
+20 from the power and hand-off work of release 1.1, and cases 21 to 27 from
+the bench's extension to the interface's limits after release 1.1 (run
+v01). Every case has a fix in the specification, or in an ECO, and a test
+or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +184,74 @@ has a fix in the specification and a test or run that covers it.
      - the hand-off read-back in a plain timer session, seen to fail on the
        old SDC and on a budget moved by 10 ps (run h03), and passing on
        the gated layout's nine files (runs h04 and h05, the release's)
+   * - 21
+     - The interface gave ``RBG_CYCLES_MAX`` from the RBG's first read of its
+       channel buffer, but the partition counts from the copy, and the beam
+       union reads the buffer 265 to 976 cycles earlier. A bench written
+       from the interface expects a larger figure.
+     - moderate
+     - The interface gives the count's start (the copy's first channel
+       read) and end (the last merge beat), and where both fall against the
+       SRS and weight beats of an RBG that enters an idle block (Schedule
+       of one RBG).
+     - union run: ``RBG_CYCLES_MAX`` after each of eleven RBGs, against
+       the count from its last SRS beat and last weight beat
+   * - 22
+     - What a BIST session does when ``rst_n``, ``apb_presetn`` or
+       ``tap_trst_n`` is asserted alone was unstated: whether a core reset
+       ends the session, what the TAP and APB read afterwards, and when
+       each port takes its first transfer.
+     - moderate
+     - The interface states it (Resets during a BIST session): a core reset
+       stops the March run, and the session, which belongs to the TAP, runs
+       again from its first element; an APB reset leaves it alone; a TAP
+       reset ends it.
+     - bist_stuck run: one session for each reset alone while the engines
+       run, with an access on every port in the first cycle after it ends
+   * - 23
+     - A core reset leaves the APB copies of ``STATUS`` and the counters at
+       their values from before the reset: 400 ns into a reset
+       ``ORDER_ERRORS`` still reads 1, and so does the first read after the
+       release, though the core's counters are cleared.
+     - moderate
+     - ECO of the top (eco/, the plan's RTL freeze): the synchronized core
+       reset in the APB domain clears the copies.
+     - bist_stuck run, which fails on release 1.1 (signoff/pending) and
+       passes on the patched RTL
+   * - 24
+     - No vector case had an odd union size, so the substitution's last
+       group with one slot never ran.
+     - minor
+     - The beams case holds ``B`` = 9, 11, 13 and 15, twice each.
+     - union run, on the RTL in CI and on both netlists in the sign-off's
+       gate-level runs
+   * - 25
+     - No vector case reached a clamped ``D`` at a floor below 4, a zero
+       Gram matrix at a loading of 0, or the saturation of the DFT output,
+       ``L``, ``Y`` or the beam weights, so the outcome at each limit was
+       neither stated nor tested.
+     - moderate
+     - The limits case reaches each, the generator shows that each changes
+       the weights, and the interface states the outcome (Limits of the
+       arithmetic).
+     - amplitude run: every weight beat against the model, the clamp and
+       zero-norm counters, and a ``BENCH LIMIT`` line for each limit
+   * - 26
+     - Three survivors of the mutation check change only the schedule (the
+       union's idle wait, the substitution's pivot bypass and the LDL's
+       look-ahead), and no test checked a cycle count exactly.
+     - moderate
+     - The interface gives the schedule of one RBG exactly for ``B`` = 8
+       to 16 and the padded unions.
+     - union run: the first weight beat's cycle and ``RBG_CYCLES_MAX`` of
+       each RBG, seen to fail on each of the three mutants (run v01)
+   * - 27
+     - A survivor opens channel RAM 0's clock gate during a load with no
+       access, which no output shows, while the power and IR figures count
+       an SRAM without an access as unclocked.
+     - minor
+     - The project's SRAM model fails a run at any clock edge with
+       ``ce_in`` low (the plan, Verification).
+     - every bench run on the RTL and the netlists, seen to fail on the
+       mutant (run v01)
+

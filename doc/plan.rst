@@ -240,6 +240,58 @@ union is done. Processing then runs these phases in turn.
      - 256 weight reads
      - 256 or more, beside the next RBG
 
+Every SRAM access of one RBG, for any ``B`` and ``P`` padding beams, is
+given below. The channel buffer that holds the RBG is the only one that it
+touches. Some reads bring data that nothing takes: the copy reads all 24
+words of each user and keeps those that hold a union beam, each padding
+pass reads all 64 sums, and the mapping reads all 16 slots and counts those
+outside the mask as zero. The SRAM's clock runs only in a cycle with one of
+these accesses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - channel buffer
+     - scratch
+     - weight
+   * - loading
+     - 192 writes
+     - 
+     - 
+   * - union
+     - 192 reads, and when padded ``384 + 64P`` reads and 64 writes more
+     - 
+     - 
+   * - copy
+     - 192 reads
+     - 128 writes
+     - 
+   * - Gram
+     - 
+     - ``36B`` reads, 36 writes
+     - 
+   * - LDL
+     - 
+     - 120 reads, 64 writes
+     - 
+   * - substitution
+     - 
+     - ``36 + 8B`` reads, ``8B`` writes
+     - 
+   * - normalization
+     - 
+     - ``8B`` reads
+     - 
+   * - mapping
+     - 
+     - 2,048 reads
+     - 256 writes
+   * - egress
+     - 
+     - 
+     - 256 reads
+
 Partition ports
 ~~~~~~~~~~~~~~~
 
@@ -661,7 +713,9 @@ is reachable only where the table says so. ``F`` is ``max(CFG_FLOOR, 1)``.
      - Q15, ``sat_16``
      - 2^15
      - reachable: a user whose weight lies in one component of one slot
-       gives 2^15, held at 32,767
+       gives 2^15, held at 32,767, which the mapping's rounding then hides;
+       with small weights in its other slots the held value changes the
+       antenna weights
    * - mapping sum
      - 35 bits
      - 4 x 2^15 x 2^16 = 2^33
@@ -1344,7 +1398,18 @@ bit, and its accuracy against double-precision zero-forcing is given in the
 model's manual. The self-checking testbench, written from this
 specification and the interface manual, compares every weight beat with the
 model's vectors and checks every port rule that a bench can see. Its twelve
-runs take about 30 s together at RTL.
+runs take about 36 s together at RTL.
+
+The project's model of the SRAM fails a run at any rising edge of its clock
+with ``ce_in`` low. Each SRAM's clock is gated by its enable, and the power
+and IR figures count an SRAM without an access as unclocked, so an open
+gate without an access is a fault even where no output shows it. The scan
+flush opens every gate with ``test_mode`` and turns the check off
+(``+ram_clock_free``). The model also fails a run at a read of a channel
+word more than 6 times, or of a weight word more than once, since the word
+was last written, which the accesses of the phase table never do, so an
+enable that reads data nothing takes shows even while the clock is
+correctly gated with it.
 
 .. list-table::
    :header-rows: 1
@@ -1355,13 +1420,21 @@ runs take about 30 s together at RTL.
      - a 137-RBG carrier at 16 beams, the peak-power window, the carrier
        and RBG figures
    * - ``union``
-     - unions of 8, 12 and 16 beams, random source gaps and
+     - the schedule of one RBG (interface, Schedule of one RBG): eleven
+       RBGs of the beams case, ``B`` = 8 with unions of 8, 5 and 2 and
+       ``B`` = 9 to 16, each alone in an idle block on partitions 0 to 7
+       and 0 to 2, with the cycle of the first weight beat and
+       ``RBG_CYCLES_MAX`` checked exactly; then unions of 8 to 16 beams,
+       the odd sizes beside even ones, with random source gaps and
        ``weight_ready``
    * - ``review``
      - the design-review cases, ``weight_ready`` held low
    * - ``amplitude``
      - RBGs from full scale down to 1/512, users of very different
-       strength, an all-zero user 0
+       strength, an all-zero user 0; the limits case (interface, Limits of
+       the arithmetic): DFT, ``L``, substitution and weight saturation,
+       ``CFG_FLOOR`` 0 to 3, an all-zero RBG at a loading of 0, each
+       printed as a ``BENCH LIMIT`` line once its weights match
    * - ``malformed``
      - broken RBGs, counters and sticky flags
    * - ``apb``
@@ -1374,7 +1447,11 @@ runs take about 30 s together at RTL.
    * - ``bist_traffic``
      - BIST asked for in mid-carrier and in the middle of an RBG
    * - ``bist_stuck``
-     - one scratch SRAM with a bit stuck at 1
+     - one scratch SRAM with a bit stuck at 1; then a session for each of
+       ``rst_n``, ``apb_presetn`` and ``tap_trst_n`` asserted alone while
+       the engines run (interface, Resets during a BIST session), with an
+       SRS beat, an APB read and a TAP scan in the first cycle after each
+       reset ends and the stuck SRAM's flag after the restarted run
    * - ``bist_every`` (twice)
      - every SRAM with a bit stuck at 1, then at 0
 
@@ -1488,17 +1565,27 @@ makes them change a checked output.
 Weaknesses known
 ~~~~~~~~~~~~~~~~
 
-- The bench checks no exact latency, so a change that only delays an RBG
-  (as two of the survivors do) passes as long as the carrier and RBG goals
-  hold, and one that lowers ``RBG_CYCLES_MAX`` (as the ``ldl`` survivor
-  does) passes too.
+- The schedule is checked exactly only for an RBG that enters an idle
+  block. In sustained traffic the bench checks the carrier and RBG goals,
+  not each RBG's cycles.
+- The SRAMs are enabled for the reads that the phase table gives, and some
+  of their data is not taken: the copy reads all 24 words of each user and
+  keeps those that hold a union beam, a padding pass reads all 64 sums, and
+  the mapping reads all 16 slots of every user, so it discards 1,024 of its
+  2,048 scratch reads at ``B = 8`` and all of a zero-norm user's. The power
+  figures count them as accesses, and the peak window (``B = 16``, no
+  zero-norm user) holds none from the mapping. Leaving them out needs an
+  RTL change, and shortens no phase.
+- The bench sees the SRAMs through the model's clock check and the exact
+  schedule. It does not count each SRAM's accesses against the phase table,
+  so an extra read beside another unit's access, whose data nothing takes,
+  would pass.
 - The done-and-fail race of the BIST status and the APB reset during a
   configuration capture are fixed by structure. A zero-delay simulation
   cannot show the race itself, so the runs check only the rules that follow.
-- The amplitude run puts its lone strongest value on partition 3 by strict
-  rotation from reset, a fact of the plan and not a rule of the interface.
-- Saturation of the DFT output, of ``L`` and ``Y`` (floor below 4) and of
-  the beam weights is not reached by any vector case.
+- Of the substitution's values only ``Y`` is taken to its limit by a vector
+  case. ``Z`` and ``Z'`` stay far below theirs (about 2^14 and 2^25 in the
+  limits case), so their saturation is not reached.
 
 RTL freeze
 ~~~~~~~~~~
@@ -1524,3 +1611,13 @@ are rebuilt from it and signed off again in full (run s03). Every later change t
 
 Release 1.1 changes no RTL. Its clock gates come from synthesis and its
 test enables from the scan swap, so the freeze of commit 3151352 stands.
+
+The bench's extension after release 1.1 found one fault (run v01, design
+review case 23): a core reset left the APB copies of ``STATUS`` and the
+counters at their values from before it. The fix is an ECO of the top.
+``eco/apb_copies.patch`` clears every copy with the core reset synchronized
+to ``apb_pclk``, and make applies it to a copy of ``rtl/`` in
+``build/eco/rtl``, so ``rtl/`` and the scripts still rebuild release 1.1's
+databases. The ECO's sign-off configuration (``signoff/precoder_eco.toml``)
+reads the patched copy, and the partition's bench takes the patched top
+around the partition.

@@ -17,6 +17,9 @@ module fakeram_256x64 (
   logic        stuck_low;
   logic        clock_free;
   int          idle_edges;
+  int          reads_since_write [0:255];
+  int          read_limit;
+  int          read_errors;
 
   // +ram_stuck=NAME holds bit 0 of every word at 1, and +ram_stuck0=NAME at
   // 0, in each instance whose path holds the dot-separated parts of NAME in
@@ -54,7 +57,9 @@ module fakeram_256x64 (
     stuck = 1'b0;
     stuck_low = 1'b0;
     idle_edges = 0;
+    read_errors = 0;
     clock_free = $test$plusargs("ram_clock_free");
+    foreach (reads_since_write[i]) reads_since_write[i] = 0;
     path = $sformatf("%m");
     if ($value$plusargs("ram_stuck=%s", name)) begin
       stuck = path_holds(path, name);
@@ -62,6 +67,11 @@ module fakeram_256x64 (
     if ($value$plusargs("ram_stuck0=%s", name)) begin
       stuck_low = path_holds(path, name);
     end
+
+    // reads of one word between two writes of it, as the phase table gives them: a channel
+    // word is read by the union's passes and the copy, at most 3 times, and a sum word by at
+    // most 6 padding passes; a weight word once, by the egress; March C- reads a word once
+    read_limit = path_holds(path, "u_ram_channel") ? 6 : path_holds(path, "u_ram_weight") ? 1 : 0;
   end
 
   always_ff @(posedge clk) begin
@@ -75,6 +85,21 @@ module fakeram_256x64 (
   end
 
   assign rd_out = read_last ? read_word : 64'hx;
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in)) begin
+      reads_since_write[addr_in] = 0;
+    end else if (ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in) && read_limit > 0) begin
+      reads_since_write[addr_in]++;
+      if (reads_since_write[addr_in] > read_limit) begin
+        read_errors++;
+        if (read_errors <= 4) begin
+          $error("%m: word %0d read %0d times since it was written, at %0.3f ns", addr_in,
+                 reads_since_write[addr_in], $realtime);
+        end
+      end
+    end
+  end
 
   // The design gates each SRAM's clock with its enable, and the power and
   // IR figures count an idle SRAM as unclocked, so an edge without ce_in is
