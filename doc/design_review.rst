@@ -246,12 +246,14 @@ or run that covers it.
      - union run: the first weight beat's cycle and ``RBG_CYCLES_MAX`` of
        each RBG, seen to fail on each of the three mutants (run v01)
    * - 27
-     - A survivor opens channel RAM 0's clock gate during a load with no
-       access, which no output shows, while the power and IR figures count
-       an SRAM without an access as unclocked.
+     - A survivor holds channel RAM 0's enable high outside a load, so the
+       SRAM reads and is clocked in every idle cycle, which no output
+       shows, while the power and IR figures count an SRAM without an
+       access as unclocked.
      - minor
      - The project's SRAM model fails a run at any clock edge with
-       ``ce_in`` low (the plan, Verification).
-     - every bench run on the RTL and the netlists, seen to fail on the
-       mutant (run v01)
+       ``ce_in`` low and at more reads of a channel or weight word since
+       its last write than the phase table gives (the plan, Verification).
+     - every bench run on the RTL and the netlists; the read count seen to
+       fail on the mutant, the clock check on a gate held open (run v01)
 
