@@ -4,7 +4,21 @@ BUILD := build
 TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
 include tools/tools.mk
-include flow/precoder/precoder.mk flow/precoder/eco.mk
+
+# release 1.1's top with its ECO: the top's own checks, sign-off and hand-off read the ECO's layout
+ECO_BUILD := $(BUILD)/precoder_eco
+ECO_SIGNOFF := $(BUILD)/signoff/precoder_eco
+precoder_SIM_NETLIST := $(ECO_BUILD)/final.v
+precoder_SIM_RTL = $(precoder_eco_RTL)
+precoder_FINAL_DEF := $(ECO_BUILD)/final.def
+precoder_FINAL_NETLIST := $(ECO_BUILD)/final.v
+FLAT_TOP_NETLIST := $(ECO_BUILD)/final.v
+FLAT_TOP_SPEF := $(ECO_BUILD)/final.spef
+HANDOFF_TOP := $(ECO_BUILD)
+HANDOFF_TOP_SIGNOFF := $(ECO_SIGNOFF)
+IR_REPORT_TOP := $(ECO_SIGNOFF)
+
+include flow/precoder/precoder.mk
 include scripts/sim_checks.mk scripts/layout_checks.mk scripts/timing_checks.mk scripts/handoff_checks.mk scripts/ir_report.mk \
 	scripts/block_bist.mk
 
@@ -59,7 +73,7 @@ input_3_global_place = $(BUILD)/$(1)/2_scan_swap.odb
 input_4_scan_stitch = $(BUILD)/$(1)/3_global_place.odb
 input_5_detail_place = $(BUILD)/$(1)/4_scan_stitch.odb
 stage_script = $(or $(wildcard flow/$(1)/$(script_$(2)).tcl),flow/common/$(script_$(2)).tcl)
-flow_files = flow/common/procs.tcl $(wildcard flow/$(1)/*.tcl) $(foreach mode,$($(1)_MODES),constraints/$(1)/$(mode).sdc) \
+flow_files = flow/common/procs.tcl $(filter-out flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl)) $(foreach mode,$($(1)_MODES),constraints/$(1)/$(mode).sdc) \
 	$($(1)_LAYOUT_VIEWS) $($(1)_FLOW_INPUTS)
 run_stage = LEVEL=$(1) FLOW_BUILD=$(BUILD) $(TIME) -o $(2).time $(PNR_RUN) $(PNR_LOG) $(2).log $(3) > /dev/null
 
@@ -119,6 +133,9 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 
+# the top's ECO, after the rules that it shares with the levels
+include flow/precoder/eco.mk
+
 # checks
 check-floorplan: $(BUILD)/partition/5_detail_place.def
 	python3 scripts/check_floorplan.py --level partition --def $<
@@ -175,7 +192,7 @@ precoder-routed: $(BUILD)/precoder/final.def $(BUILD)/precoder/final.gds
 # full sign-off: both levels to GDS, the sign-off tool at the partition and then at the top,
 # whose levels check reads the partition's run, and the project's own checks
 .PHONY: signoff signoff-partition signoff-precoder own-checks
-signoff: signoff-precoder own-checks
+signoff: signoff-precoder_eco own-checks
 # a run records its figures in runs/signoff.csv; RELEASE=1 instead holds both levels to the release
 # bars, which compare the figures with that committed record
 SIGNOFF_FULL = $(if $(RELEASE),--release,--record)
@@ -187,7 +204,10 @@ signoff-partition: partition-final partition-abstract
 	$(call signoff_run,partition,partition,$(PARTITION_SIGNOFF_JOBS)) $(SIGNOFF_FULL)
 signoff-precoder: signoff-partition precoder-final
 	$(call signoff_run,precoder,precoder,$(PRECODER_SIGNOFF_JOBS)) $(SIGNOFF_FULL)
-own-checks: partition-final precoder-final
+# the top that is signed off: release 1.1's, built as above, with its ECO
+signoff-precoder_eco: signoff-partition precoder-eco
+	$(call signoff_run,precoder_eco,precoder_eco,$(PRECODER_SIGNOFF_JOBS)) $(SIGNOFF_FULL)
+own-checks: partition-final precoder-eco
 	$(MAKE) -k partition-figures precoder-figures partition-clock-gates precoder-clock-gates \
 		partition-scan-flush precoder-scan-flush partition-four-state precoder-four-state flat-timing block-bist
 

@@ -8,5 +8,5 @@ IR_REPORT_PICTURE ?= doc/pictures/ir_drop.png
 .PHONY: ir-report
 ir-report:
 	$(if $(IR_REPORT_RUN),,$(error set IR_REPORT_RUN to the name of the sign-off run, as in runs/signoff.csv))
-	python3 scripts/ir_report.py --partition $(BUILD)/signoff/partition --precoder $(BUILD)/signoff/precoder \
+	python3 scripts/ir_report.py --partition $(BUILD)/signoff/partition --precoder $(or $(IR_REPORT_TOP),$(BUILD)/signoff/precoder) \
 		--commit $(IR_REPORT_COMMIT) --run "$(IR_REPORT_RUN)" --out $(IR_REPORT_OUT) --picture $(IR_REPORT_PICTURE)

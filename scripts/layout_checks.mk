@@ -23,6 +23,6 @@ CLOCK_GATE_LEAST := 0.85
 .PHONY: partition-clock-gates precoder-clock-gates
 partition-clock-gates precoder-clock-gates: %-clock-gates:
 	mkdir -p $(CLOCK_GATE_CHECKS)
-	python3 scripts/clock_gates.py $(BUILD)/$*/final.v --level $* --least-gated $(CLOCK_GATE_LEAST) \
+	python3 scripts/clock_gates.py $(or $($*_FINAL_NETLIST),$(BUILD)/$*/final.v) --level $* --least-gated $(CLOCK_GATE_LEAST) \
 		--groups $(CLOCK_GATE_CHECKS)/$*_ungated.csv > $(CLOCK_GATE_CHECKS)/$*.txt; \
 		status=$$?; cat $(CLOCK_GATE_CHECKS)/$*.txt; exit $$status

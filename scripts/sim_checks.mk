@@ -70,7 +70,7 @@ endef
 define four_state_rule
 $(1)-four-state: $(SIM_BUILD)/cells/stamp
 	mkdir -p $(SIM_BUILD)/$(1)
-	printf '%s\n' tb/four_state_tb.sv $$($(1)_RTL) $(SIM_SRAM_MODEL) $$(SIM_CELLS) > $(SIM_BUILD)/$(1)/four_state_rtl.f
+	printf '%s\n' tb/four_state_tb.sv $$(or $$($(1)_SIM_RTL),$$($(1)_RTL)) $(SIM_SRAM_MODEL) $$(SIM_CELLS) > $(SIM_BUILD)/$(1)/four_state_rtl.f
 	printf '%s\n' tb/four_state_tb.sv $$($(1)_SIM_NETLISTS) $(SIM_SRAM_MODEL) $$(SIM_CELLS) > $(SIM_BUILD)/$(1)/four_state_netlist.f
 	@failed=0; \
 		$$(call sim_verdict,$(SIM_BUILD)/$(1)/four_state_rtl.log,$(SIM_BUILD)/$(1)/four_state_rtl.f,four_state_tb,$$($(1)_SIM_DEFINES),,four_state); \

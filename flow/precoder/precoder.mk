@@ -51,31 +51,33 @@ precoder_ABSTRACT_STAGE := 8_final
 # hand-off to the chip: block GDS, abstracts and timing views of both levels, netlists, SPEF,
 # constraints by mode, the bump map and the top's IR report from its sign-off run
 HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP ?= $(BUILD)/precoder
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/precoder
 .PHONY: handoff
-handoff: precoder-final precoder-abstract partition-abstract
-	test -d $(BUILD)/signoff/precoder/ir || { echo "handoff: no IR report, run make signoff first"; exit 1; }
+handoff: $(if $(filter $(BUILD)/precoder,$(HANDOFF_TOP)),precoder-final precoder-abstract,precoder-eco) partition-abstract
+	test -d $(HANDOFF_TOP_SIGNOFF)/ir || { echo "handoff: no IR report, run make signoff first"; exit 1; }
 	test -d $(BUILD)/signoff/partition/parasitics || { echo "handoff: no partition parasitics, run make signoff first"; exit 1; }
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/precoder $(HANDOFF)/partition $(HANDOFF)/constraints
-	cp $(BUILD)/precoder/final.gds $(HANDOFF)/precoder/precoder.gds
-	cp $(BUILD)/precoder/final.v $(HANDOFF)/precoder/precoder.v
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/precoder/precoder.gds
+	cp $(HANDOFF_TOP)/final.v $(HANDOFF)/precoder/precoder.v
 	for corner in SS TT FF; do \
-		cp $(BUILD)/signoff/precoder/parasitics/$$corner.spef $(HANDOFF)/precoder/precoder_$$corner.spef || exit 1; \
+		cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/precoder/precoder_$$corner.spef || exit 1; \
 		cp $(BUILD)/signoff/partition/parasitics/$$corner.spef $(HANDOFF)/partition/precoder_partition_$$corner.spef || exit 1; \
 	done
-	cp $(BUILD)/precoder/abstract/precoder.lef $(BUILD)/precoder/abstract/precoder_*.lib $(HANDOFF)/precoder/
+	cp $(HANDOFF_TOP)/abstract/precoder.lef $(HANDOFF_TOP)/abstract/precoder_*.lib $(HANDOFF)/precoder/
 	cp $(BUILD)/partition/final.gds $(HANDOFF)/partition/precoder_partition.gds
 	cp $(BUILD)/partition/final.v $(HANDOFF)/partition/precoder_partition.v
 	cp $(BUILD)/partition/abstract/precoder_partition.lef $(BUILD)/partition/abstract/precoder_partition_*.lib $(HANDOFF)/partition/
-	python3 scripts/handoff_sdc.py --build $(BUILD) --netlist $(BUILD)/precoder/final.v \
-		--spef '$(BUILD)/signoff/precoder/parasitics/{corner}.spef' \
+	python3 scripts/handoff_sdc.py --build $(BUILD) --netlist $(HANDOFF_TOP)/final.v \
+		--spef '$(HANDOFF_TOP_SIGNOFF)/parasitics/{corner}.spef' \
 		--libs '$(call kit_libs,{corner}) $(partition_MACRO_LIBS) $(precoder_VIEWS)/precoder_partition_{corner}.lib' \
 		--lefs '$(precoder_LAYOUT_LEFS)' --constraints constraints/precoder --procedures /opt/signoff/sdc.tcl \
-		--modes '$(precoder_MODES)' --corners 'SS TT FF' --out $(BUILD)/precoder/constraints --jobs $(THREADS)
-	cp $(foreach mode,$(precoder_MODES),$(foreach corner,SS TT FF,$(BUILD)/precoder/constraints/$(mode)_$(corner).sdc)) \
+		--modes '$(precoder_MODES)' --corners 'SS TT FF' --out $(HANDOFF_TOP)/constraints --jobs $(THREADS)
+	cp $(foreach mode,$(precoder_MODES),$(foreach corner,SS TT FF,$(HANDOFF_TOP)/constraints/$(mode)_$(corner).sdc)) \
 		$(HANDOFF)/constraints/
 	cp flow/precoder/bumps.csv $(HANDOFF)/precoder/bumps.csv
-	cp -r $(BUILD)/signoff/precoder/ir $(HANDOFF)/precoder/ir
+	cp -r $(HANDOFF_TOP_SIGNOFF)/ir $(HANDOFF)/precoder/ir
 	$(MAKE) ir-report IR_REPORT_RUN="$(or $(IR_REPORT_RUN),in build/signoff)" \
 		IR_REPORT_OUT=$(HANDOFF)/precoder/ir_report.rst IR_REPORT_PICTURE=$(HANDOFF)/precoder/ir_drop.png
 	ls -R $(HANDOFF)
