@@ -28,7 +28,7 @@ $(call synth_netlist,precoder_eco): SYNTH_DONT_USE := $(filter-out DFFASRHQNx1_*
 .PHONY: precoder-eco precoder-eco-stage precoder-eco-abstract precoder-eco-picture precoder-eco-equiv
 precoder-eco: $(addprefix $(ECO_BUILD)/final.,def v gds) precoder-eco-picture precoder-eco-abstract
 precoder-eco-stage: $(ECO_BUILD)/8_final.odb
-$(ECO_BUILD)/8_final.odb: $(BUILD)/precoder/8_final.odb $(BUILD)/precoder/final.spef flow/precoder/eco.tcl \
+$(ECO_BUILD)/8_final.odb: $(BUILD)/precoder/8_final.odb flow/precoder/eco.tcl \
 		$(call synth_netlist,precoder_eco) $(call flow_files,precoder)
 	mkdir -p $(@D)
 	$(call run_stage,precoder,$(basename $@),flow/precoder/eco.tcl)
