@@ -202,15 +202,20 @@ Each of the three resets can be asserted alone and at any time.
        configuration has been reloaded (``STATUS.cfg_loaded``).
    * - ``apb_presetn``
      - asynchronous
-     - any time; synchronized inside. ``apb_pready`` is low until two
-       ``apb_pclk`` cycles after the release.
+     - any time; synchronized inside. ``apb_pready`` is low through the
+       third ``apb_pclk`` edge after the release.
    * - ``tap_trst_n``
      - asynchronous
      - not synchronized. Release it with ``tap_tck`` low and TMS high; the
        TAP leaves Test-Logic-Reset on the next rising edge.
 
 The configuration registers keep their values through a core reset, and a
-configuration transfer in flight completes through an APB reset.
+configuration transfer in flight completes through an APB reset. A core
+reset clears the copies of ``STATUS`` and the counters within 400 ns. A
+memory BIST session belongs to the TAP: a core reset stops its March run,
+which starts again from its first element once the core is out of reset,
+an APB reset leaves it alone, and a TAP reset ends it (the interface
+manual, Resets during a BIST session).
 
 Every reset asserts at once in every register on its way, so no domain and
 no partition runs while its reset port is low. After ``rst_n`` rises, the

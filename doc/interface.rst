@@ -613,8 +613,9 @@ Each of the three domains can be reset alone.
        keep their values.
    * - ``apb_presetn``
      - Returns the APB registers to their reset values. ``apb_pready`` is low
-       from the assertion until two ``apb_pclk`` cycles after the release,
-       so no transfer completes meanwhile. A configuration transfer in
+       from the assertion through the third rising ``apb_pclk`` edge after
+       the release, so no transfer completes meanwhile and the first one
+       completes at the fourth edge. A configuration transfer in
        flight completes with its old value. The reset values then reach the
        core like any write.
    * - ``tap_trst_n``

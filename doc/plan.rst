@@ -1508,7 +1508,11 @@ Mutants that survive
 
 The sign-off tool's mutation check passes at both levels. These survivors
 were traced through the RTL, and no input that the specification allows
-makes them change a checked output.
+makes them change a checked output. Four more, which changed only the
+schedule or an SRAM's enable (the union's idle wait, the substitution's
+pivot bypass, the LDL's look-ahead and channel RAM 0's enable outside a
+load), are caught by the exact schedule and the SRAM model's read count
+(run v01).
 
 .. list-table::
    :header-rows: 1
@@ -1525,42 +1529,16 @@ makes them change a checked output.
      - ``!waiting_union`` held at 1 in the take condition
      - ``deal_ready`` is low while the union runs, so no first beat ever
        arrives then
-   * - ``precoder_partition``
-     - channel RAM 0's chip enable held at 1 during a load
-     - extra reads whose data nothing takes; power only
    * - ``memory_bist``
      - the address register's reset held off
      - the address is also cleared whenever ``bist_start`` is low
-   * - ``beam_union``
-     - a constant of the sweep's idle wait inverted
-     - the padded union takes 16 cycles longer, still far inside the 1,792
-       cycles between two loads
    * - ``substitution``
      - ``start`` held at 1 for the slot count
      - the beam count is latched at the copy and holds until the next one,
        so the same value is reloaded
-   * - ``substitution``
-     - the pivot bypass held off
-     - the backward pass waits for the pivot to be written and reads the
-       same value; the longest RBG grows from 4,589 to 4,705 cycles, which
-       no specified output measures
    * - ``corner_turn``
      - the bank's user and tag taken at row 1 instead of row 0
      - every row of a user carries the same tags, padding included
-   * - ``ldl``
-     - ``!pivot_item_1`` inverted in ``lower_coming`` (partition 7)
-     - A pivot word's index names L[1][0] or an entry of an earlier column,
-       both issued at least two cycles before, so the inverted term never
-       adds a fetch. What remains is the loss of the stage-1 look-ahead,
-       which serves once per factorization: the last term of D[7] reads
-       L[7][6] from the store one cycle later instead of through the
-       bypass. Operands, L, D and weights are the same for every input
-       (300 random factorizations compared operand by operand), and the LDL
-       takes 222 cycles instead of 221. Partition 7 then starts each RBG
-       later but still finishes when the merge takes it, so
-       ``RBG_CYCLES_MAX`` falls from 4,641 to 4,635. Only an exact figure
-       taken from the RTL would see that, and the specification gives the
-       register an upper goal only.
 
 Weaknesses known
 ~~~~~~~~~~~~~~~~

@@ -65,3 +65,8 @@ s06,both,release 1.1: clean make -j2 signoff THREADS=4 RELEASE=1 of commit 57eb2
 s06,partition,the same run's partition: SIGNOFF PASS with the power goal,0.050,0.000,0.009,0,0,19538
 h05,precoder,make handoff on the s06 build: LEF liberty GDS and stand-alone SDC read-backs met (794 s),,,,,,
 c10,both,ci from a clean clone of commit a1163b6 (release 1.1 record s06 landed): passed in 1032 s,,,,,,
+v01,both,bench at the interface's limits (schedule of one RBG; limits case; each reset alone in a BIST session; SRAM enable checks) on the RTL: 11 of 12 runs pass on release 1.1 and bist_stuck fails (APB copies kept through a core reset); all 12 pass with the ECO patch; the 4 schedule and enable survivors fail the new checks (no layout),,,,,,
+c11,both,ci from a clean clone of commit 18764c5: failed; with the bist_stuck run failing on the RTL coverage and mutants stop with an error at both levels,,,,,,
+c12,both,ci from a clean clone of commit fc69e1f (function checks and mutants on the ECO configuration): passed in 855 s,,,,,,
+e01,precoder,ECO stage on a copy of release 1.1's routed top: 155 cells added 0 removed 0 resized 0 moved; 152 nets rerouted; 0 router violations; equivalence passed; partial sign-off (frozen equiv rtl placement electrical slack routing) passed,0.136,0.000,0.012,0,0,
+c13,both,ci from a clean clone of commit f1618c5 beside run s07: passed in 1079 s; mutants 28/30 18/20 (partition) and 29/30 20/20 (ECO top),,,,,,

@@ -18,22 +18,53 @@ their abstract (the routed partition is doc/pictures/partition_routed.png).
 The release run s06 built both levels' final layouts byte for byte the same,
 and drew the same picture.
 
-**Release 1.1 is commit 57eb28a, and it is signed off.** One `make -j2
-signoff THREADS=4 RELEASE=1` from a clean checkout of that commit (run
-s06, runs/s06_release.rst) took both levels from synthesis to GDS and gave
-SIGNOFF PASS at the partition (29 checks) and at the top (30 checks)
-against the sign-off tool's release bars, with every recorded figure equal
-to runs/signoff.csv and the power goals held. Every own check passed, and
-`make handoff` then built every view and read them back (run h05, in the same record).
-signoff/pending is empty. Release 1.1 adds to release 1.0 (commit 8695e8e)
-clock gates at both levels, the partition's outline derived again from the
-gated netlist, power goals in the sign-off configurations, and hand-off
-SDCs that stand alone. Later commits of main change documents and records
-only.
+**Release 1.1 is commit 57eb28a, and it is signed off. Release 1.2 is not
+made yet: its bench found one fault in release 1.1's top, and the ECO that
+fixes it is built but not yet signed off** (see Work after release 1.1).
+
+For release 1.1, one `make -j2 signoff THREADS=4 RELEASE=1` from a clean
+checkout of that commit (run s06, runs/s06_release.rst) took both levels
+from synthesis to GDS and gave SIGNOFF PASS at the partition (29 checks)
+and at the top (30 checks) against the sign-off tool's release bars, with
+every recorded figure equal to runs/signoff.csv and the power goals held.
+Every own check passed, and `make handoff` then built every view and read
+them back (run h05, in the same record). Release 1.1 adds to release 1.0
+(commit 8695e8e) clock gates at both levels, the partition's outline
+derived again from the gated netlist, power goals in the sign-off
+configurations, and hand-off SDCs that stand alone. The figures below are
+release 1.1's unless a row says otherwise.
 
 The RTL was frozen at commit 1ba420a and declared frozen again at commit
 3151352, after the reset change of design review case 18 (the plan, RTL
 freeze). Release 1.1 changes no RTL: its clock gates come from synthesis.
+
+## Work after release 1.1
+
+The bench now reaches the interface's limits (run v01,
+runs/v01_bench_limits.rst). The union run sends eleven RBGs alone into an
+idle block and checks the cycle of each first weight beat and each
+`RBG_CYCLES_MAX` exactly against the interface's schedule, then streams
+unions of every size from 8 to 16, odd ones beside even ones. The amplitude
+run adds a limits case that saturates the DFT output, `L`, `Y` and the beam
+weights, clamps pivots at floors 0 to 3 and sends an all-zero RBG at a
+loading of 0, each compared with the model bit for bit. The bist_stuck run
+asserts each reset alone in a running BIST session, with an access on every
+port in the first cycle after it. The SRAM model fails a run on a clock
+edge without an enable and on more reads of a word than the phase table
+gives. All four mutation survivors that changed only the schedule or an
+SRAM's enable are now caught.
+
+One run fails on release 1.1: a core reset leaves the APB copies of
+`STATUS` and the counters at their values from before it (design review
+case 23). It stays in the bench and in signoff/pending for release 1.1's
+top. The fix is an ECO of the top (run e01, runs/e01_top_eco.rst): the
+patch `eco/apb_copies.patch`, which make applies to a copy of `rtl/`, and
+the stage `flow/precoder/eco.tcl`, which adds 155 cells to release 1.1's
+routed top with every other cell in its place and reroutes 152 nets. `make
+signoff` now builds release 1.1's databases, then the ECO, and signs off
+the partition and the ECO (`signoff/precoder_eco.toml`, with a [frozen]
+table on release 1.1's routed top). On the patched RTL all twelve bench
+runs pass. The ECO's first full sign-off run is s07.
 
 ## Releases
 
@@ -78,8 +109,11 @@ worst mode.
 | SLVT share | at most 28% of instances | partition 7.1%, top 0.6%, all 6.5% | 6.0%, 1.4%, 5.5% | own script |
 | scan chains | flushed, clk chains within 10% | 2 and 17 chains flushed; 6,340 to 6,341 flops | 6,341 to 6,342 | own script |
 | no control output unknown after reset, partitions in reset | four-state simulation | passes, RTL and netlist, both levels | the same | own script |
-| coverage | at least 90% of lines and branches | 97.9% and 95.3% (partition); 98.4% and 95.0% (top) | the same | sign-off tool |
-| mutants | sign-off's mutation check | 28 of 30 and 16 of 20 (partition); 29 of 30 and 18 of 20 (top) | the same | sign-off tool |
+| coverage | at least 90% of lines and branches | 97.9% and 95.3% (partition); 98.4% and 95.0% (top); with the new bench (CI run c13): 98.0% and 95.6%, 98.4% and 95.2% (the ECO's top) | the same | sign-off tool |
+| mutants | sign-off's mutation check | 28 of 30 and 16 of 20 (partition); 29 of 30 and 18 of 20 (top); with the new bench (CI run c13): 28 of 30 and 18 of 20, 29 of 30 and 20 of 20 (the ECO's top) | the same | sign-off tool |
+| schedule of one RBG | exact, as the interface gives it | 11 of 11 RBGs, first weight beat and `RBG_CYCLES_MAX` (run v01, RTL) | not checked | bench `+test=union` |
+| limits of the arithmetic | as the interface gives them | 8 of 8 limits RBGs equal to the model (run v01, RTL) | not reached | bench `+test=amplitude` |
+| each reset alone in a BIST session | as the interface gives it | fails on release 1.1 (STATUS and counters through a core reset); passes on the ECO's RTL | not checked | bench `+test=bist_stuck` |
 | partition cells (synthesis) | about 26,000 planned, at most 52,000 | 46,361 | 50,581 | sign-off tool |
 | top cells (synthesis) | about 18,000 planned, at most 54,000 | 34,385 (8 of them the partitions) | 40,422 | sign-off tool |
 | outlines | at most 20,420 and 205,500 um2 | partition 139.698 x 139.86 um (19,538 um2); block 596.754 x 332.1 um (198,182 um2) | 20,416 and 205,469 um2 | sign-off tool |
@@ -123,6 +157,16 @@ worst mode.
 - The sign-off DRC reads a sample of each die (408 of the top's 2,040
   windows), and SRAM timing, power and IR drop rest on a typical-only SRAM
   model and are estimates (the integration notes, Status).
+- Release 1.1's top fails the bench's bist_stuck run (signoff/pending):
+  a core reset leaves the APB copies of `STATUS` and the counters at their
+  old values. The ECO of the top fixes it; its sign-off (run s07) and the
+  release run of 1.2 are still to come.
+- The SRAMs read words that nothing takes where the phase table gives
+  those reads (the copy, the padding passes and the mapping's slots outside
+  the mask), which costs power at fewer than 16 beams; the scratch RAM is
+  held to no read limit by the SRAM model (the plan, Weaknesses known).
+- Of the substitution's values only `Y` is taken to its limit by a vector
+  case; `Z` and `Z'` stay far below theirs.
 - Known surviving mutants and other weaknesses: the plan, Verification.
 
 ## Using it
@@ -135,17 +179,22 @@ It runs the sign-off tool's lock, design, bench, coverage and mutation
 checks at both levels, each level's flow through scan stitch with an
 equivalence check of that netlist against the RTL, the early sign-off check
 of the constraints at both levels (the top's on partition views written
-from the placed partition), and the floorplan check. It passed in 17.2
-minutes on 15 cores from a clean clone of commit a1163b6, which holds the
-release run's record (run c10).
+from the placed partition), and the floorplan check. The function checks
+and mutants run on the ECO's configuration, whose RTL is the patched copy,
+and release 1.1's top bench runs on its own, where its failing run is
+listed in signoff/pending. It passed in 14.3 minutes on 15 cores from a
+clean clone of commit fc69e1f (run c12), and in 18.0 minutes from commit
+f1618c5 while run s07 shared the machine (run c13). The new bench runs
+add about 112 us of simulated time to the twelve runs (510 to 622 us);
+CI's mutation steps took 758 and 850 s in run c12.
 
 The full sign-off runs outside CI, from a clean checkout:
 
     make -j2 signoff
 
-It takes both levels to GDS, runs the full sign-off at the partition (12
-jobs) and then at the top (8 jobs), each recording its figures in
-runs/signoff.csv, and beside them the project's own checks: layout
+It takes both levels of release 1.1 to GDS and then the top's ECO, runs
+the full sign-off at the partition (12 jobs) and then of the ECO's top (8
+jobs), each recording its figures in runs/signoff.csv, and beside them the project's own checks: layout
 figures, clock gates, the scan flush, the four-state and reset check, flat
 timing across the hierarchy and memory BIST with the TAP on the final
 netlists. The defaults (`THREADS=4`, `PARTITION_SIGNOFF_JOBS=12`,
@@ -161,7 +210,8 @@ for release 1.1 (run s06, `make -j2 signoff THREADS=4 RELEASE=1`).
 |---|---|
 | `make partition-final`, `make precoder-final` | a level from synthesis to routed GDS, with its pictures |
 | `make partition-abstract`, `make precoder-abstract` | a level's LEF and its Liberty at SS, TT and FF |
-| `make signoff` | both levels to GDS, the full sign-off run at the partition and then at the top, and the project's own checks |
+| `make precoder-eco` | the top's ECO on release 1.1's routed top: patched RTL, its synthesis, the ECO stage, GDS, picture and views |
+| `make signoff` | both levels to GDS and the top's ECO, the full sign-off run at the partition and then of the ECO, and the project's own checks on the ECO's layout |
 | `make own-checks` | scan flush, four-state check, flat timing, layout figures, clock gates, block BIST |
 | `make handoff` | the chip's deliverables under build/handoff/, read back by `make handoff-checks`, after `make signoff` |
 | `make ir-report IR_REPORT_RUN=NAME` | doc/ir_report.rst and its drop map from the sign-off runs in build/ |
@@ -183,7 +233,8 @@ which tool runs each step.
 
 | folder | content |
 |---|---|
-| rtl/ | the RTL: common wrappers, the partition and the top |
+| rtl/ | the RTL: common wrappers, the partition and the top, as frozen |
+| eco/ | RTL patches of the top's ECO, applied by make to a copy of rtl/ |
 | sim/ | the SRAM's simulation model |
 | tb/ | the self-checking top-level testbench, the benches of the scan flush and the four-state check, and the SRAM monitor of the block BIST runs |
 | model/ | the bit-exact reference model and the vector generator |
