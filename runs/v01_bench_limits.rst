@@ -163,3 +163,9 @@ run to pass with no mutant. CI therefore runs those checks on the ECO's
 configuration (the patched RTL) and the partition's bench with the patched
 top around it, and runs release 1.1's top bench on its own, where the miss
 is listed.
+
+In CI run c13 (commit f1618c5) the sign-off tool's mutation check, on the
+same draw as before, caught all four: the partition's checks stood at 28
+of 30 and 18 of 20 (16 of 20 in release 1.1), and the ECO's top at 29 of 30
+and 20 of 20 (18 of 20). Coverage rose to 98.0% of lines and 95.6% of
+branches at the partition and 98.4% and 95.2% at the top.
