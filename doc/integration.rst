@@ -277,7 +277,18 @@ signoff THREADS=4 RELEASE=1`` from a clean checkout of the release commit
 every recorded figure equal and the power goals held. Every own check
 passed, and ``make handoff`` built every view and passed all five
 read-backs (run h05). The figures of this document are those of runs s05
-and s06, which are equal. ``signoff/pending`` is empty.
+and s06, which are equal.
+
+After release 1.1 the bench was extended to the interface's limits, and
+one of its runs fails on release 1.1's top: a core reset leaves the APB
+copies of ``STATUS`` and the counters at their values from before it. The
+run stays listed in ``signoff/pending`` for release 1.1. The fix is an ECO
+of the top on release 1.1's routed database (runs v01 and e01), which
+adds 155 cells in the APB register block and keeps every other cell, the
+pins, the outline and the clock tree. Its LEF is the same as release
+1.1's. ``make signoff`` and ``make handoff`` now take the top from the ECO.
+Release 1.2, which is to be the ECO's signed-off layout, is not made yet,
+so the views to integrate are still release 1.1's.
 
 The following are not covered by that sign-off and stay with the chip
 team:
