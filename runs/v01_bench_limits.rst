@@ -164,6 +164,38 @@ configuration (the patched RTL) and the partition's bench with the patched
 top around it, and runs release 1.1's top bench on its own, where the miss
 is listed.
 
+What the new runs add to CI's time, from run c10 (release 1.1's record)
+to run c12 (commit fc69e1f), both alone on the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - c10
+     - c12
+   * - partition bench and coverage
+     - 101 and 100 s
+     - 105 and 113 s
+   * - top bench and coverage (the ECO's in c12)
+     - 100 and 107 s
+     - 106 and 111 s
+   * - partition mutation check
+     - 666 s
+     - 758 s
+   * - top mutation check (the ECO's in c12)
+     - 1,027 s
+     - 850 s
+   * - release 1.1's top bench, a step of its own
+     - 
+     - 48 s
+   * - all of CI
+     - 1,032 s
+     - 855 s
+
+The mutation check of the top ran faster, since the new checks end the
+runs of the mutants that they catch early. Run c13 took 1,079 s while run
+s07 shared the machine.
+
 In CI run c13 (commit f1618c5) the sign-off tool's mutation check, on the
 same draw as before, caught all four: the partition's checks stood at 28
 of 30 and 18 of 20 (16 of 20 in release 1.1), and the ECO's top at 29 of 30
