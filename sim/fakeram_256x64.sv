@@ -72,6 +72,9 @@ module fakeram_256x64 (
     // word is read by the union's passes and the copy, at most 3 times, and a sum word by at
     // most 6 padding passes; a weight word once, by the egress; March C- reads a word once
     read_limit = path_holds(path, "u_ram_channel") ? 6 : path_holds(path, "u_ram_weight") ? 1 : 0;
+    if (clock_free) begin
+      read_limit = 0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -103,7 +106,8 @@ module fakeram_256x64 (
 
   // The design gates each SRAM's clock with its enable, and the power and
   // IR figures count an idle SRAM as unclocked, so an edge without ce_in is
-  // an error. Scan shift opens every gate and gives +ram_clock_free.
+  // an error. Scan shift opens every gate and drives the SRAM pins from the
+  // chains, so it gives +ram_clock_free, which turns off both checks.
   always @(posedge clk) begin
     if (!clock_free && ce_in === 1'b0) begin
       idle_edges++;
