@@ -191,8 +191,10 @@ precoder-routed: $(BUILD)/precoder/final.def $(BUILD)/precoder/final.gds
 
 # full sign-off: both levels to GDS, the sign-off tool at the partition and then at the top,
 # whose levels check reads the partition's run, and the project's own checks
-.PHONY: signoff signoff-partition signoff-precoder own-checks
-signoff: signoff-precoder_eco own-checks
+.PHONY: signoff signoff-partition signoff-precoder signoff-precoder_eco own-checks
+# the sign-off runs and the own checks all run to their end, so that one failure leaves every other verdict
+signoff:
+	$(MAKE) -k signoff-precoder_eco own-checks
 # a run records its figures in runs/signoff.csv; RELEASE=1 instead holds both levels to the release
 # bars, which compare the figures with that committed record
 SIGNOFF_FULL = $(if $(RELEASE),--release,--record)
