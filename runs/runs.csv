@@ -70,3 +70,5 @@ c11,both,ci from a clean clone of commit 18764c5: failed; with the bist_stuck ru
 c12,both,ci from a clean clone of commit fc69e1f (function checks and mutants on the ECO configuration): passed in 855 s,,,,,,
 e01,precoder,ECO stage on a copy of release 1.1's routed top: 155 cells added 0 removed 0 resized 0 moved; 152 nets rerouted; 0 router violations; equivalence passed; partial sign-off (frozen equiv rtl placement electrical slack routing) passed,0.136,0.000,0.012,0,0,
 c13,both,ci from a clean clone of commit f1618c5 beside run s07: passed in 1079 s; mutants 28/30 18/20 (partition) and 29/30 20/20 (ECO top),,,,,,
+c14,both,ci from a clean clone of commit 26541c9: passed in 921 s,,,,,,
+s07,both,recording run of the ECO: clean make -j2 signoff THREADS=4 of commit f1618c5; partition SIGNOFF PASS (28) with figures unchanged; scan flushes failed on the SRAM model's read count in shift (fixed in 49607be and passed on s07's netlists) and make stopped before the top; the ECO top's sign-off run by hand in the same build: SIGNOFF PASS (30) recorded as precoder_eco (3100 s and 4394 s),0.145,0.000,0.011,0,0,198182

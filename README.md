@@ -13,14 +13,15 @@ placed eight times, and a spine top with 32 SRAMs, scan and memory BIST.
 
 ![Routed top: eight partitions facing the spine](doc/pictures/precoder_routed.png)
 
-The picture is the routed top of run s05, with the partitions shown by
-their abstract (the routed partition is doc/pictures/partition_routed.png).
-The release run s06 built both levels' final layouts byte for byte the same,
-and drew the same picture.
+The picture is the routed top with the ECO of release 1.1 (run s07), with
+the partitions shown by their abstract (the routed partition is
+doc/pictures/partition_routed.png). The ECO adds 155 cells to the spine's
+APB registers and moves no other cell.
 
 **Release 1.1 is commit 57eb28a, and it is signed off. Release 1.2 is not
 made yet: its bench found one fault in release 1.1's top, and the ECO that
-fixes it is built but not yet signed off** (see Work after release 1.1).
+fixes it passed its first full sign-off (run s07), but the release run has
+not been made** (see Work after release 1.1).
 
 For release 1.1, one `make -j2 signoff THREADS=4 RELEASE=1` from a clean
 checkout of that commit (run s06, runs/s06_release.rst) took both levels
@@ -64,7 +65,19 @@ routed top with every other cell in its place and reroutes 152 nets. `make
 signoff` now builds release 1.1's databases, then the ECO, and signs off
 the partition and the ECO (`signoff/precoder_eco.toml`, with a [frozen]
 table on release 1.1's routed top). On the patched RTL all twelve bench
-runs pass. The ECO's first full sign-off run is s07.
+runs pass.
+
+The recording run s07 (runs/s07_eco_signoff.rst), a `make -j2 signoff
+THREADS=4` from a clean clone of commit f1618c5, gave SIGNOFF PASS at the
+partition (28 checks) and at the ECO's top (30 checks, frozen and levels
+among them), with every timing, power and IR figure equal to release
+1.1's and the power goal held (171.74 mW). Its figures are recorded in
+runs/signoff.csv. Its scan flushes failed on the SRAM model's read count,
+which scan shift cannot meet, and make then stopped before the top's
+sign-off, which was run by hand in the same build; both are fixed in later
+commits, and both scan flushes then passed on s07's netlists. Release 1.2
+is to be one `make -j2 signoff THREADS=4 RELEASE=1` from a clean checkout,
+which has not been run.
 
 ## Releases
 
@@ -113,7 +126,8 @@ worst mode.
 | mutants | sign-off's mutation check | 28 of 30 and 16 of 20 (partition); 29 of 30 and 18 of 20 (top); with the new bench (CI run c13): 28 of 30 and 18 of 20, 29 of 30 and 20 of 20 (the ECO's top) | the same | sign-off tool |
 | schedule of one RBG | exact, as the interface gives it | 11 of 11 RBGs, first weight beat and `RBG_CYCLES_MAX` (run v01, RTL) | not checked | bench `+test=union` |
 | limits of the arithmetic | as the interface gives them | 8 of 8 limits RBGs equal to the model (run v01, RTL) | not reached | bench `+test=amplitude` |
-| each reset alone in a BIST session | as the interface gives it | fails on release 1.1 (STATUS and counters through a core reset); passes on the ECO's RTL | not checked | bench `+test=bist_stuck` |
+| each reset alone in a BIST session | as the interface gives it | fails on release 1.1 (STATUS and counters through a core reset); passes on the ECO's RTL and netlists (s07) | not checked | bench `+test=bist_stuck` |
+| ECO of the top | every start cell kept (frozen) | SIGNOFF PASS, 30 checks; 155 cells added, 0 removed, resized or moved; 308 nets rerouted (s07) | | sign-off tool |
 | partition cells (synthesis) | about 26,000 planned, at most 52,000 | 46,361 | 50,581 | sign-off tool |
 | top cells (synthesis) | about 18,000 planned, at most 54,000 | 34,385 (8 of them the partitions) | 40,422 | sign-off tool |
 | outlines | at most 20,420 and 205,500 um2 | partition 139.698 x 139.86 um (19,538 um2); block 596.754 x 332.1 um (198,182 um2) | 20,416 and 205,469 um2 | sign-off tool |
@@ -159,8 +173,8 @@ worst mode.
   model and are estimates (the integration notes, Status).
 - Release 1.1's top fails the bench's bist_stuck run (signoff/pending):
   a core reset leaves the APB copies of `STATUS` and the counters at their
-  old values. The ECO of the top fixes it; its sign-off (run s07) and the
-  release run of 1.2 are still to come.
+  old values. The ECO of the top fixes it and passed its sign-off in the
+  recording run s07; the release run of 1.2 is still to come.
 - The SRAMs read words that nothing takes where the phase table gives
   those reads (the copy, the padding passes and the mapping's slots outside
   the mask), which costs power at fewer than 16 beams; the scratch RAM is
