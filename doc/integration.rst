@@ -286,9 +286,11 @@ run stays listed in ``signoff/pending`` for release 1.1. The fix is an ECO
 of the top on release 1.1's routed database (runs v01 and e01), which
 adds 155 cells in the APB register block and keeps every other cell, the
 pins, the outline and the clock tree. Its LEF is the same as release
-1.1's. ``make signoff`` and ``make handoff`` now take the top from the ECO.
-Release 1.2, which is to be the ECO's signed-off layout, is not made yet,
-so the views to integrate are still release 1.1's.
+1.1's. ``make signoff`` and ``make handoff`` now take the top from the ECO. Its
+first full sign-off (run s07) gave SIGNOFF PASS at the partition and at
+the ECO's top, with every timing, power and IR figure equal to release
+1.1's. Release 1.2, which is to be that layout after a release run, is not
+made yet, so the views to integrate are still release 1.1's.
 
 The following are not covered by that sign-off and stay with the chip
 team:
