@@ -107,3 +107,20 @@ mutant at the top is corner_turn's, which keeps its written reason (the
 plan, Mutants that survive). The partition's figures and the top's timing
 and power are release 1.1's, and the record check of a release run will
 compare the ECO with these rows.
+
+Hand-off (run h06)
+------------------
+
+``make handoff THREADS=4`` on this build took 1,075 s. It took the top's
+GDS, netlist, abstract, SPEF and IR from the ECO, wrote the nine
+stand-alone SDCs from the ECO's netlist and parasitics, and all five
+read-backs passed::
+
+   handoff_lef: precoder 596.754 x 332.1 um, 606 signal pins, 396 bump feed points met
+   handoff_lef: precoder_partition 139.698 x 139.86 um, 557 signal pins met
+   handoff_liberty: 18 interface checks met
+   handoff_gds: build/handoff/precoder/precoder.gds holds 263 cells under precoder, each defined once
+   handoff_sdc_check: every port slack of 9 mode and corner cases within 1.0 ps of the flow's SDC
+
+doc/ir_report.rst was regenerated from this run (``make ir-report
+IR_REPORT_RUN=s07``); its figures and drop map are release 1.1's.
