@@ -197,8 +197,10 @@ from the placed partition), and the floorplan check. The function checks
 and mutants run on the ECO's configuration, whose RTL is the patched copy,
 and release 1.1's top bench runs on its own, where its failing run is
 listed in signoff/pending. It passed in 14.3 minutes on 15 cores from a
-clean clone of commit fc69e1f (run c12), and in 18.0 minutes from commit
-f1618c5 while run s07 shared the machine (run c13). The new bench runs
+clean clone of commit fc69e1f (run c12), in 18.0 minutes from commit
+f1618c5 while run s07 shared the machine (run c13), and in 14.0 minutes
+from commit db20d23 (run c15); the commits after it change documents and
+records only. The new bench runs
 add about 112 us of simulated time to the twelve runs (510 to 622 us);
 CI's mutation steps took 758 and 850 s in run c12.
 
