@@ -217,7 +217,8 @@ or run that covers it.
      - ECO of the top (eco/, the plan's RTL freeze): the synchronized core
        reset in the APB domain clears the copies.
      - bist_stuck run, which fails on release 1.1 (signoff/pending) and
-       passes on the patched RTL
+       passes on the patched RTL and on release 1.2's netlists (runs s07
+       and s08)
    * - 24
      - No vector case had an odd union size, so the substitution's last
        group with one slot never ran.

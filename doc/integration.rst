@@ -289,8 +289,17 @@ pins, the outline and the clock tree. Its LEF is the same as release
 1.1's. ``make signoff`` and ``make handoff`` now take the top from the ECO. Its
 first full sign-off (run s07) gave SIGNOFF PASS at the partition and at
 the ECO's top, with every timing, power and IR figure equal to release
-1.1's. Release 1.2, which is to be that layout after a release run, is not
-made yet, so the views to integrate are still release 1.1's.
+1.1's.
+
+Release 1.2 is commit 50b1935, that layout after a release run. One ``make
+-j2 signoff THREADS=4 RELEASE=1`` from a clean checkout of it (run s08)
+gave SIGNOFF PASS at the partition and at the ECO's top against the release
+bars, with every recorded figure equal to run s07's and the power goals
+held, and every own check passed. ``make handoff`` built every view from
+the ECO and passed all five read-backs (run h07). The views to integrate
+are release 1.2's. Its LEF, pins and timing figures are release 1.1's, so
+a chip that has placed release 1.1 takes release 1.2 without a change of
+floorplan.
 
 The following are not covered by that sign-off and stay with the chip
 team:

@@ -1176,7 +1176,8 @@ shows too little.
 
 The two levels' drops add to 1.25% at the peak, 1.56% at 1.25 times the
 peak, against 3% (the IR report, made from the release run s06, whose
-figures equal run s05's).
+figures equal run s05's; regenerated from release 1.2's run s08, it gives
+the same figures).
 
 The clock gates of release 1.1 took the partition's power in the window
 from 22.5 to 19.6 mW and the block's from 198.4 to 171.7 mW (runs s04 and
@@ -1184,7 +1185,8 @@ s05). The partition's flip-flops draw 6.4 mW instead of 9.7 mW, and its
 clock buffers 3.7 mW instead of 3.4 mW, since the gates add buffers of
 their own. Each level's sign-off configuration holds its power to a goal
 at that figure (19.7 and 171.8 mW), so that a later change cannot lose the
-saving unseen; the release run s06 held both goals.
+saving unseen; the release runs s06 and s08 (releases 1.1 and 1.2) held
+both goals.
 
 SRAM power
 ~~~~~~~~~~
@@ -1359,7 +1361,7 @@ No register is left ungated for timing. The idle units of the partition
 (Gram, LDL and substitution while the mapping runs) have no gate of their
 own, since their free-running pipeline stages load on every cycle; a gate
 for each unit, enabled while the unit runs, would need a change to the
-frozen RTL and is not made in this release.
+frozen RTL and is made in neither release 1.1 nor release 1.2.
 
 With the test enable held at 1, the flow's timer passes no clock edge
 through the gate and leaves its registers untimed in shift mode. Sign-off
@@ -1598,4 +1600,5 @@ to ``apb_pclk``, and make applies it to a copy of ``rtl/`` in
 ``build/eco/rtl``, so ``rtl/`` and the scripts still rebuild release 1.1's
 databases. The ECO's sign-off configuration (``signoff/precoder_eco.toml``)
 reads the patched copy, and the partition's bench takes the patched top
-around the partition.
+around the partition. Release 1.2 (commit 50b1935, run s08) is release
+1.1's layout with that ECO; it changes nothing else in the design.

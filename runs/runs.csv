@@ -74,3 +74,6 @@ c14,both,ci from a clean clone of commit 26541c9: passed in 921 s,,,,,,
 s07,both,recording run of the ECO: clean make -j2 signoff THREADS=4 of commit f1618c5; partition SIGNOFF PASS (28) with figures unchanged; scan flushes failed on the SRAM model's read count in shift (fixed in 49607be and passed on s07's netlists) and make stopped before the top; the ECO top's sign-off run by hand in the same build: SIGNOFF PASS (30) recorded as precoder_eco (3100 s and 4394 s),0.145,0.000,0.011,0,0,198182
 h06,precoder,make handoff on the s07 build (the ECO's views): LEF liberty GDS and stand-alone SDC read-backs met (1075 s),,,,,,
 c15,both,ci from a clean clone of commit db20d23: passed in 841 s,,,,,,
+s08,both,release 1.2: clean make -j2 signoff THREADS=4 RELEASE=1 of commit 50b1935: SIGNOFF PASS at the partition (29) and the ECO's top (31) with goals and record; own checks passed (9087 s),0.145,0.000,0.011,0,0,198182
+s08,partition,the same run's partition: SIGNOFF PASS with the power goal and record,0.050,0.000,0.009,0,0,19538
+h07,precoder,make handoff on the s08 build (the ECO's views): LEF liberty GDS and stand-alone SDC read-backs met (1010 s),,,,,,

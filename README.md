@@ -13,15 +13,22 @@ placed eight times, and a spine top with 32 SRAMs, scan and memory BIST.
 
 ![Routed top: eight partitions facing the spine](doc/pictures/precoder_routed.png)
 
-The picture is the routed top with the ECO of release 1.1 (run s07), with
+The picture is the routed top of release 1.2 (run s07; run s08 gave the
+same layout byte for byte), with
 the partitions shown by their abstract (the routed partition is
 doc/pictures/partition_routed.png). The ECO adds 155 cells to the spine's
 APB registers and moves no other cell.
 
-**Release 1.1 is commit 57eb28a, and it is signed off. Release 1.2 is not
-made yet: its bench found one fault in release 1.1's top, and the ECO that
-fixes it passed its first full sign-off (run s07), but the release run has
-not been made** (see Work after release 1.1).
+**Release 1.2 is commit 50b1935, and it is signed off.** One `make -j2
+signoff THREADS=4 RELEASE=1` from a clean checkout of that commit (run s08,
+runs/s08_release.rst, 9,087 s) built release 1.1's databases and the ECO of
+the top, and gave SIGNOFF PASS at the partition (29 checks) and at the
+ECO's top (31 checks) against the release bars, with every recorded figure
+equal to runs/signoff.csv and the power goals held. Every own check passed,
+and `make handoff` built every view and passed all five read-backs (run
+h07). Release 1.2 is release 1.1's layout with an ECO of the top's APB
+registers, found by the bench's extension to the interface's limits (see
+Release 1.2). Its timing, power and IR figures are release 1.1's.
 
 For release 1.1, one `make -j2 signoff THREADS=4 RELEASE=1` from a clean
 checkout of that commit (run s06, runs/s06_release.rst) took both levels
@@ -33,13 +40,16 @@ them back (run h05, in the same record). Release 1.1 adds to release 1.0
 (commit 8695e8e) clock gates at both levels, the partition's outline
 derived again from the gated netlist, power goals in the sign-off
 configurations, and hand-off SDCs that stand alone. The figures below are
-release 1.1's unless a row says otherwise.
+those of releases 1.1 and 1.2, which are equal, unless a row says
+otherwise.
 
 The RTL was frozen at commit 1ba420a and declared frozen again at commit
 3151352, after the reset change of design review case 18 (the plan, RTL
 freeze). Release 1.1 changes no RTL: its clock gates come from synthesis.
+Release 1.2 changes `rtl/` neither: its one RTL change is a patch in eco/
+that make applies to a copy.
 
-## Work after release 1.1
+## Release 1.2
 
 The bench now reaches the interface's limits (run v01,
 runs/v01_bench_limits.rst). The union run sends eleven RBGs alone into an
@@ -75,9 +85,9 @@ among them), with every timing, power and IR figure equal to release
 runs/signoff.csv. Its scan flushes failed on the SRAM model's read count,
 which scan shift cannot meet, and make then stopped before the top's
 sign-off, which was run by hand in the same build; both are fixed in later
-commits, and both scan flushes then passed on s07's netlists. Release 1.2
-is to be one `make -j2 signoff THREADS=4 RELEASE=1` from a clean checkout,
-which has not been run.
+commits, and both scan flushes then passed on s07's netlists. The release
+run s08 then ran from a clean checkout with no step by hand, and gave the
+same layouts, byte for byte, and the same figures.
 
 ## Releases
 
@@ -87,13 +97,16 @@ A clone carries no tags, so each release is named by its commit.
 |---|---|---|---|
 | 1.0 | 8695e8e | s04, `make -j2 signoff RELEASE=1 THREADS=4 SIGNOFF_JOBS=12 PRECODER_SIGNOFF_JOBS=8`, 10,456 s | the first signed-off block |
 | 1.1 | 57eb28a | s06, `make -j2 signoff THREADS=4 RELEASE=1`, 8,127 s (recording run s05 on 73fa13c, `make -j2 signoff`, 10,258 s) | synthesis gates every set of three or more register bits with a load enable (400 gates in a partition and 305 at the top, the RTL's own included); partition core 137.538 x 137.7 um, block 596.754 x 332.1 um, bump map for it; power goals; hand-off SDCs for each mode and corner; top equivalence in CI |
+| 1.2 | 50b1935 | s08, `make -j2 signoff THREADS=4 RELEASE=1`, 9,087 s (recording run s07 on f1618c5, `make -j2 signoff THREADS=4`, with the top's sign-off by hand) | the bench at the interface's limits (exact schedule of one RBG, limits case, odd unions, each reset alone in a BIST session, SRAM enable and read checks); an ECO of the top that clears the APB copies of `STATUS` and the counters with a core reset (155 cells added, every other cell in place); the interface's schedule, limits and reset sections |
 
 ## Targets and results
 
 Figures of release 1.1: run s05, one `make -j2 signoff` from a clean
 checkout of commit 73fa13c, which recorded them, and the release run s06
-on commit 57eb28a, which gave every recorded figure again. Release 1.0's
-(run s04) stand beside them.
+on commit 57eb28a, which gave every recorded figure again. Release 1.2's
+ECO of the top (recording run s07, release run s08 on commit 50b1935) gave
+every one of them again; the rows on the bench, the reset sessions and the
+ECO are release 1.2's. Release 1.0's (run s04) stand beside them.
 Slack is the sign-off tool's, with extracted parasitics and 5% OCV, in the
 worst mode.
 
@@ -101,8 +114,8 @@ worst mode.
 |---|---|---|---|---|
 | carrier (137 RBGs, 16 beams) | at most 90,000 cycles | 78,569 | 78,569 | bench `+test=workload` |
 | longest RBG | at most 5,000 cycles | 4,641 | 4,641 | bench `+test=workload` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release, 29 checks (s06) | SIGNOFF PASS at the release | sign-off tool |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release, 30 checks (s06) | SIGNOFF PASS at the release | sign-off tool |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release, 29 checks (s06, and s08 for release 1.2) | SIGNOFF PASS at the release | sign-off tool |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release, 30 checks (s06); the ECO's top of release 1.2, 31 checks, record included (s08) | SIGNOFF PASS at the release | sign-off tool |
 | partition slack | not negative | setup +50.2 ps (SS), hold +8.7 ps (FF) | +37.7 ps, +6.3 ps | sign-off tool |
 | top slack (partitions by their views) | not negative | setup +144.6 ps (SS), hold +11.2 ps (FF) | +163.9 ps, +11.6 ps | sign-off tool |
 | flat slack across the hierarchy | not negative | setup +42.5 ps (SS), hold +8.7 ps (FF) | +31.3 ps, +7.7 ps | own script |
@@ -126,8 +139,8 @@ worst mode.
 | mutants | sign-off's mutation check | 28 of 30 and 16 of 20 (partition); 29 of 30 and 18 of 20 (top); with the new bench (CI run c13): 28 of 30 and 18 of 20, 29 of 30 and 20 of 20 (the ECO's top) | the same | sign-off tool |
 | schedule of one RBG | exact, as the interface gives it | 11 of 11 RBGs, first weight beat and `RBG_CYCLES_MAX` (run v01, RTL) | not checked | bench `+test=union` |
 | limits of the arithmetic | as the interface gives them | 8 of 8 limits RBGs equal to the model (run v01, RTL) | not reached | bench `+test=amplitude` |
-| each reset alone in a BIST session | as the interface gives it | fails on release 1.1 (STATUS and counters through a core reset); passes on the ECO's RTL and netlists (s07) | not checked | bench `+test=bist_stuck` |
-| ECO of the top | every start cell kept (frozen) | SIGNOFF PASS, 30 checks; 155 cells added, 0 removed, resized or moved; 308 nets rerouted (s07) | | sign-off tool |
+| each reset alone in a BIST session | as the interface gives it | fails on release 1.1 (STATUS and counters through a core reset); passes on release 1.2's RTL and netlists (s07, s08) | not checked | bench `+test=bist_stuck` |
+| ECO of the top | every start cell kept (frozen) | SIGNOFF PASS; 155 cells added, 0 removed, resized or moved; 308 nets rerouted (s07, s08) | | sign-off tool |
 | partition cells (synthesis) | about 26,000 planned, at most 52,000 | 46,361 | 50,581 | sign-off tool |
 | top cells (synthesis) | about 18,000 planned, at most 54,000 | 34,385 (8 of them the partitions) | 40,422 | sign-off tool |
 | outlines | at most 20,420 and 205,500 um2 | partition 139.698 x 139.86 um (19,538 um2); block 596.754 x 332.1 um (198,182 um2) | 20,416 and 205,469 um2 | sign-off tool |
@@ -171,10 +184,12 @@ worst mode.
 - The sign-off DRC reads a sample of each die (408 of the top's 2,040
   windows), and SRAM timing, power and IR drop rest on a typical-only SRAM
   model and are estimates (the integration notes, Status).
-- Release 1.1's top fails the bench's bist_stuck run (signoff/pending):
-  a core reset leaves the APB copies of `STATUS` and the counters at their
-  old values. The ECO of the top fixes it and passed its sign-off in the
-  recording run s07; the release run of 1.2 is still to come.
+- Release 1.1's top fails the bench's bist_stuck run, and its row stays
+  in signoff/pending: a core reset leaves the APB copies of `STATUS` and
+  the counters at their old values. Release 1.2's ECO fixes it. Release
+  1.1's configuration (`signoff/precoder.toml`) is still built, as the
+  ECO's start, and CI runs its bench, where the row shows as open; it is
+  no longer signed off.
 - The SRAMs read words that nothing takes where the phase table gives
   those reads (the copy, the padding passes and the mapping's slots outside
   the mask), which costs power at fewer than 16 beams; the scratch RAM is
@@ -215,12 +230,13 @@ figures, clock gates, the scan flush, the four-state and reset check, flat
 timing across the hierarchy and memory BIST with the TAP on the final
 netlists. The defaults (`THREADS=4`, `PARTITION_SIGNOFF_JOBS=12`,
 `PRECODER_SIGNOFF_JOBS=8`) are those of the recorded runs, for 15 cores
-and 47 GB. It took 2 h 51 min (10,258 s, run s05). `make -j2 signoff
-RELEASE=1` holds both levels to the release bars instead, which compare
-the figures with the committed record; it took 2 h 54 min for release 1.0
-(run s04, which named the job counts on the command line) and 2 h 15 min
-for release 1.1 (run s06, `make -j2 signoff THREADS=4 RELEASE=1`).
-`make handoff` follows either; it took 794 s after run s06.
+and 47 GB. It took 2 h 51 min for release 1.1's layout (10,258 s, run
+s05). `make -j2 signoff RELEASE=1` holds both levels to the release bars
+instead, which compare the figures with the committed record; it took
+2 h 54 min for release 1.0 (run s04, which named the job counts on the
+command line), 2 h 15 min for release 1.1 (run s06) and 2 h 31 min for
+release 1.2 (run s08, 9,087 s), each as `make -j2 signoff THREADS=4
+RELEASE=1`. `make handoff` follows either; it took 1,010 s after run s08.
 
 | target | what it builds |
 |---|---|
