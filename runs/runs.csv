@@ -77,3 +77,4 @@ c15,both,ci from a clean clone of commit db20d23: passed in 841 s,,,,,,
 s08,both,release 1.2: clean make -j2 signoff THREADS=4 RELEASE=1 of commit 50b1935: SIGNOFF PASS at the partition (29) and the ECO's top (31) with goals and record; own checks passed (9087 s),0.145,0.000,0.011,0,0,198182
 s08,partition,the same run's partition: SIGNOFF PASS with the power goal and record,0.050,0.000,0.009,0,0,19538
 h07,precoder,make handoff on the s08 build (the ECO's views): LEF liberty GDS and stand-alone SDC read-backs met (1010 s),,,,,,
+c16,both,ci from a clean clone of commit 7351609: passed in 936 s (release 1.1's bench row listed open in signoff/pending as expected),,,,,,

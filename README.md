@@ -156,7 +156,7 @@ worst mode.
   bypass, which brings the reset ports (constrained by exceptions only)
   and `test_mode` into each synchronous reset; timing the reset ports
   plainly would gate 279 of them, and the APB domain's need an RTL change
-  (runs/p22_reset_gating.rst). Neither is in release 1.1. The idle units of the partition (Gram, LDL, substitution)
+  (runs/p22_reset_gating.rst). Neither is in release 1.1 or 1.2. The idle units of the partition (Gram, LDL, substitution)
   have no gate of their own, which would need a change to the frozen RTL.
 - The top's setup margin fell from +163.9 to +144.6 ps and its hold margin
   from +11.6 to +11.2 ps with the gated clock tree; the paths and causes
@@ -214,8 +214,9 @@ and release 1.1's top bench runs on its own, where its failing run is
 listed in signoff/pending. It passed in 14.3 minutes on 15 cores from a
 clean clone of commit fc69e1f (run c12), in 18.0 minutes from commit
 f1618c5 while run s07 shared the machine (run c13), and in 14.0 minutes
-from commit db20d23 (run c15); the commits after it change documents and
-records only. The new bench runs
+from commit db20d23 (run c15), and in 15.6 minutes from commit 7351609
+(run c16, the release 1.2 records, on a newly set up machine); the commits
+after it change documents and records only. The new bench runs
 add about 112 us of simulated time to the twelve runs (510 to 622 us);
 CI's mutation steps took 758 and 850 s in run c12.
 
