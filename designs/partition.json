@@ -20,7 +20,7 @@
   "bench": {
     "top": "precoder_tb",
     "files": [
-      "build/eco/rtl/top/*.sv",
+      "rtl/top/*.sv",
       "tb/precoder_tb.sv"
     ],
     "inc": [],
