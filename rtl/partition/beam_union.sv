@@ -1,6 +1,7 @@
 module beam_union (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        union_start,
   input  logic        union_buffer,
   output logic        scan_ce,
@@ -53,6 +54,21 @@ module beam_union (
   logic [6:0]   scan;
   logic [95:0]  sel_store [2];
   logic [4:0]   count_store [2];
+  logic         copying;
+  logic         copy_reads;
+  logic         unit_clock_enable;
+  logic         unit_clk;
+
+  // unit clock gate, open over the union's pass and over the copy until its last read has passed
+  assign unit_clock_enable = union_start || union_state != UNION_IDLE || copy_start || copying || copy_reads
+                             || !rst_n;
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_clock_enable),
+    .test_mode(test_mode),
+    .gated_clk(unit_clk)
+  );
 
   function automatic logic [1:0] word_of(input logic [2:0] ky);
     return ky < 3'd2 ? 2'd0 : ky < 3'd5 ? 2'd1 : 2'd2;
@@ -152,8 +168,13 @@ module beam_union (
         end
       end
     end
+    tag[0].user <= read_user;
+    tag[0].column <= read_column;
+    tag[0].word <= read_word;
+  end
 
-    // S(b) of beam 8 kx + ky lies in word 192 + 8 kx + ky, and in that sweep the user count steps ky
+  // S(b) of beam 8 kx + ky lies in word 192 + 8 kx + ky, and in that sweep the user count steps ky
+  always_ff @(posedge unit_clk) begin
     if (handing) begin
       scan_addr <= {2'b11, hand_column, hand_beam};
     end else if (sweep == SWEEP_SUMS) begin
@@ -163,9 +184,6 @@ module beam_union (
                    + {6'd0, read_word};
     end
     scan_wdata <= sums[hand_beam];
-    tag[0].user <= read_user;
-    tag[0].column <= read_column;
-    tag[0].word <= read_word;
   end
 
   always_ff @(posedge clk) begin
@@ -195,14 +213,14 @@ module beam_union (
   logic [22:0] square_q [3];
   logic [23:0] power [3];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     scan_word <= scan_rdata;
     if (tag[2].valid) begin
       scan_last <= scan_word[63:48];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     logic [23:0]        field [3];
     logic signed [23:0] i_part;
     logic signed [23:0] q_part;
@@ -235,7 +253,7 @@ module beam_union (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int j = 0; j < 3; j++) begin
       power[j] <= 24'(square_i[j]) + 24'(square_q[j]);
     end
@@ -249,7 +267,7 @@ module beam_union (
   logic           word_first;
   logic           user_end;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     logic [KEY-1:0] offer [3];
 
     for (int j = 0; j < 3; j++) begin
@@ -270,7 +288,7 @@ module beam_union (
     word_first <= tag[4].column == 3'd0 && tag[4].word == 2'd0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     logic [KEY-1:0] held [2];
     logic [KEY-1:0] first;
     logic [KEY-1:0] second;
@@ -311,7 +329,7 @@ module beam_union (
 
   assign column_end = tag[4].valid && sweep == SWEEP_COLUMNS && tag[4].user == 3'd7 && tag[4].word == 2'd2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int ky = 0; ky < 8; ky++) begin
       if (tag[4].valid && sweep == SWEEP_COLUMNS && tag[4].word == word_of(3'(ky))) begin
         sums[ky] <= (tag[4].user == 3'd0 ? 27'd0 : sums[ky]) + 27'(power[lane_of(3'(ky))]);
@@ -364,7 +382,7 @@ module beam_union (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     candidate_sum <= scan_word[26:0];
     candidate_beam <= {tag[2].column, tag[2].user};
     if (union_state == UNION_COUNT || pick_end) begin
@@ -452,7 +470,7 @@ module beam_union (
     mask_count = total[4:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     case (union_state)
       UNION_IDLE: begin
         target <= union_buffer;
@@ -484,7 +502,7 @@ module beam_union (
   end
 
   // slot list of each buffer, shifted in from the highest beam down so that slot 0 ends lowest
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (union_state == UNION_COUNT) begin
       sel_store[target] <= '0;
     end
@@ -500,7 +518,6 @@ module beam_union (
   assign copy_beam_count = count_store[copy_buffer];
 
   // copy of H into the scratch RAM
-  logic        copying;
   logic        source;
   logic [7:0]  read_count;
   logic [7:0]  read_tag;
@@ -549,6 +566,9 @@ module beam_union (
     end
   end
 
+  // the last reads can still be on their way when the copy is done
+  assign copy_reads = read_valid || data_valid || lane_valid;
+
   // read_tag counts {user, row, word} alongside the word address
   always_ff @(posedge clk) begin
     if (copy_start) begin
@@ -563,6 +583,9 @@ module beam_union (
         read_tag <= read_tag + 8'd1;
       end
     end
+  end
+
+  always_ff @(posedge unit_clk) begin
     ch_addr <= read_count;
     port_tag <= read_tag[4:0];
     data_tag <= port_tag;
@@ -572,7 +595,7 @@ module beam_union (
   end
 
   // word 0 completes beams ky 0 and 1, word 1 beams 2 to 4 and word 2 beams 5 to 7
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     lane_row <= word_tag[4:2];
     lane_word <= word_tag[1:0];
     for (int s = 0; s < 16; s++) begin
@@ -605,12 +628,9 @@ module beam_union (
   assign write_now = copying && !finishing && (write_slot >= beam_count || slot_full[write_count[3:0]]);
 
   always_ff @(posedge clk) begin
-    logic [5:0] beam;
-
     if (!rst_n || copy_start) begin
       slot_full <= '0;
       write_count <= '0;
-      magnitude <= '0;
       finishing <= 1'b0;
       ram_ce <= 1'b0;
     end else begin
@@ -621,21 +641,34 @@ module beam_union (
         if (write_count == 8'd127) begin
           finishing <= 1'b1;
         end
-        if (write_slot < beam_count) begin
-          magnitude <= magnitude | abs12(slot_value[write_count[3:0]][23:12])
-                                 | abs12(slot_value[write_count[3:0]][11:0]);
-        end
       end
       // a fill wins over the drain of the same slot
       for (int s = 0; s < 16; s++) begin
-        beam = sel[6 * s +: 6];
         if (lane_valid && slot_take[s]) begin
-          slot_value[s] <= lane[lane_of(beam[2:0])];
           slot_full[s] <= 1'b1;
         end
       end
     end
     ram_we <= 1'b1;
+  end
+
+  always_ff @(posedge unit_clk) begin
+    logic [5:0] beam;
+
+    if (!rst_n || copy_start) begin
+      magnitude <= '0;
+    end else begin
+      if (write_now && write_slot < beam_count) begin
+        magnitude <= magnitude | abs12(slot_value[write_count[3:0]][23:12])
+                               | abs12(slot_value[write_count[3:0]][11:0]);
+      end
+      for (int s = 0; s < 16; s++) begin
+        beam = sel[6 * s +: 6];
+        if (lane_valid && slot_take[s]) begin
+          slot_value[s] <= lane[lane_of(beam[2:0])];
+        end
+      end
+    end
     ram_addr <= {1'b0, write_count[6:0]};
     slot_word <= write_slot < beam_count ? slot_value[write_count[3:0]] : '0;
   end
@@ -659,12 +692,15 @@ module beam_union (
 
   // shH once the last word is written
   always_ff @(posedge clk) begin
-    logic [3:0] top;
     if (!rst_n) begin
       copy_done <= 1'b0;
     end else begin
       copy_done <= finishing && !copy_done && copying;
     end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    logic [3:0] top;
     top = '0;
     for (int b = 0; b < 12; b++) begin
       if (magnitude[b]) begin
@@ -673,6 +709,17 @@ module beam_union (
     end
     if (finishing && !copy_done) begin
       shift_h <= magnitude == '0 ? 4'd0 : 4'd14 - top;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !unit_clock_enable && (reading || tag[0].valid || tag[5].valid || handing || candidate_valid
+                                        || pick_end || ch_ce || copy_reads || write_now || copy_done)) begin
+      $error("beam_union: stage loaded with its clock gate closed");
+    end
+    if (rst_n && unit_clock_enable && union_state == UNION_IDLE && !union_start && !copy_start && !copying
+        && !copy_reads) begin
+      $error("beam_union: clock gate open with no pass and no copy");
     end
   end
 

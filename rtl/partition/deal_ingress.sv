@@ -32,6 +32,7 @@ module deal_ingress (
   logic [1:0]   words_left;
   logic         take;
   logic         first_beat;
+  logic         unit_clock_enable;
 
   assign first_beat = !loading;
   assign take = deal_valid && (loading ? beat_count != 7'd64 : buffer_free[load_buffer] && !waiting_union);
@@ -111,16 +112,30 @@ module deal_ingress (
     end
   end
 
+  // the word shift loads only while a beat is in flight, and synthesis turns that enable into its clock gate
+  assign unit_clock_enable = take || words_left != 2'd0;
+
   always_ff @(posedge clk) begin
-    if (take) begin
-      ram_addr <= {deal_user, 4'd0} + {1'b0, deal_user, 3'd0} + {4'd0, deal_row, 1'b0} + {5'd0, deal_row};
-      ram_wdata <= deal_data[63:0];
-      ram_buffer <= load_buffer;
-      rest <= deal_data[191:64];
-    end else if (words_left != 2'd0) begin
-      ram_addr <= ram_addr + 8'd1;
-      ram_wdata <= rest[63:0];
-      rest[63:0] <= rest[127:64];
+    if (unit_clock_enable) begin
+      if (take) begin
+        ram_addr <= {deal_user, 4'd0} + {1'b0, deal_user, 3'd0} + {4'd0, deal_row, 1'b0} + {5'd0, deal_row};
+        ram_wdata <= deal_data[63:0];
+        ram_buffer <= load_buffer;
+        rest <= deal_data[191:64];
+      end else begin
+        ram_addr <= ram_addr + 8'd1;
+        ram_wdata <= rest[63:0];
+        rest[63:0] <= rest[127:64];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && (take || words_left != 2'd0) && !unit_clock_enable) begin
+      $error("deal_ingress: beat in flight with the word shift disabled");
+    end
+    if (rst_n && unit_clock_enable && !take && words_left == 2'd0) begin
+      $error("deal_ingress: word shift enabled with no beat in flight");
     end
   end
 

@@ -1,6 +1,7 @@
 module gram (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
   input  logic              start,
   input  logic [4:0]        beam_count,
   input  logic [23:0]       cfg_loading,
@@ -67,6 +68,9 @@ module gram (
   logic signed [31:0] sum_im;
   logic [31:0]        diagonal_max;
   logic [4:0]         diagonal_top;
+  logic               unit_busy;
+  logic               unit_clock_enable;
+  logic               unit_clk;
 
   // row i with itself, then with rows j > i
   assign count_end = (beam_count == 5'd0) ? 4'd15 : 4'(beam_count - 5'd1);
@@ -138,7 +142,36 @@ module gram (
     end
   end
 
+  // unit clock gate, open from start until the shift is written
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_busy <= 1'b0;
+    end else if (start) begin
+      unit_busy <= 1'b1;
+    end else if (final_6) begin
+      unit_busy <= 1'b0;
+    end
+  end
+
+  assign unit_clock_enable = start || unit_busy || !rst_n;
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_clock_enable),
+    .test_mode(test_mode),
+    .gated_clk(unit_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !unit_clock_enable && (running || valid_1 || valid_2 || valid_3 || valid_4 || final_6)) begin
+      $error("gram: pipeline stage loaded with its clock gate closed");
+    end
+    if (rst_n && unit_clock_enable && done) begin
+      $error("gram: clock gate open after done");
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
     first_1 <= (slot == 4'd0);
     last_1 <= (slot == slot_end);
     diagonal_1 <= (row == column);
@@ -157,7 +190,7 @@ module gram (
   end
 
   // row i held, row j read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (valid_2) begin
       other_re <= ram_rdata[23:12];
       other_im <= ram_rdata[11:0];
@@ -174,7 +207,7 @@ module gram (
   end
 
   // H[i][s] conj(H[j][s])
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     product_re <= own_re * other_re + own_im * other_im;
     product_im <= own_im * other_re - own_re * other_im;
   end
@@ -190,7 +223,7 @@ module gram (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (valid_4) begin
       acc_re <= sum_re;
       acc_im <= sum_im;
@@ -212,7 +245,7 @@ module gram (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (write_now) begin
       ram_addr <= GRAM_BASE + 8'(pair);
       ram_wdata <= {sum_re, sum_im};
@@ -222,7 +255,7 @@ module gram (
   end
 
   // largest diagonal and shift n
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start) begin
       diagonal_max <= 32'd0;
     end else if (diagonal_5 && (acc_re > diagonal_max)) begin
@@ -239,7 +272,7 @@ module gram (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       gram_shift <= 7'sd0;
     end else if (final_6) begin

@@ -1,5 +1,6 @@
 module ldl (
   input  logic              clk,
+  input  logic              datapath_clk,
   input  logic              rst_n,
   input  logic              start,
   input  logic signed [6:0] gram_shift,
@@ -10,6 +11,7 @@ module ldl (
   output logic [63:0]       ram_wdata,
   input  logic [63:0]       ram_rdata,
   output logic              done,
+  output logic              busy,
   output logic              pivot_clamp,
   output logic [4:0]        lower_read_index,
   input  logic [23:0]       lower_read_re,
@@ -308,7 +310,7 @@ module ldl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     dummy_a <= mac_dummy;
     first_a <= mac_first;
     last_a <= mac_last;
@@ -401,7 +403,7 @@ module ldl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (entry_pivot) begin
       if (below_floor) begin
         clamp_pivot <= 32'(pivot_floor);
@@ -418,6 +420,7 @@ module ldl (
 
   reciprocal u_reciprocal (
     .clk(clk),
+    .datapath_clk(datapath_clk),
     .rst_n(rst_n),
     .in_valid(clamp_valid),
     .divisor(clamp_pivot),
@@ -472,7 +475,7 @@ module ldl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (scale_take) begin
       column_inverse <= inverse;
       column_exponent <= inverse_exponent;
@@ -496,6 +499,17 @@ module ldl (
     end
   end
 
+  // open for the datapath from start until the last pivot word is loaded
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+    end else if (finish_4) begin
+      busy <= 1'b0;
+    end
+  end
+
   // the scaling multiplier takes N[i][j] r_j in the cycle of the issue; p is at
   // least 14, because every pivot is at least the floor
   assign column_read_index = current_row[2:0];
@@ -504,7 +518,7 @@ module ldl (
   assign scale_inverse = scale_take ? inverse : column_inverse;
   assign scale_shift = (scale_take ? inverse_exponent : column_exponent) - 5'd13;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     pivot_item_1 <= current_pivot_item;
     index_1 <= current_index;
     scale_column_1 <= current_column;
@@ -514,7 +528,7 @@ module ldl (
   end
 
   // first multiply by r_j, seven cycles after the last accumulate of D[j]
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     pivot_item_2 <= pivot_item_1;
     index_2 <= index_1;
     scale_column_2 <= scale_column_1;
@@ -523,7 +537,7 @@ module ldl (
     pivot_2 <= pivot_1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     pivot_item_3 <= pivot_item_2;
     index_3 <= index_2;
     scale_column_3 <= scale_column_2;
@@ -556,7 +570,7 @@ module ldl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (mac_fetch && !mac_dummy) begin
       ram_addr <= PRODUCT_BASE + 8'(mac_product);
     end else if (valid_b && first_b) begin

@@ -3,6 +3,8 @@ module mapping #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         bist_active,
   input  logic         start,
   input  logic [4:0]   beam_count,
   input  logic [95:0]  sel,
@@ -35,6 +37,10 @@ module mapping #(
   logic [3:0] slot;
   logic [6:0] base;
   tag_t       tag [15];
+  logic       unit_busy;
+  logic       unit_clock_enable;
+  logic       unit_clk;
+  logic       last_write;
 
   // scratch reads, one a cycle, slot fastest
   always_ff @(posedge clk) begin
@@ -67,11 +73,35 @@ module mapping #(
         end
       end
     end
+  end
+
+  always_ff @(posedge unit_clk) begin
     ram_addr <= {1'b0, user, slot};
   end
 
   assign ram_we = 1'b0;
   assign ram_wdata = '0;
+
+  // unit clock gate for the datapath and the lanes, open from start until the last weight word is
+  // loaded; BIST keeps it closed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_busy <= 1'b0;
+    end else if (start) begin
+      unit_busy <= 1'b1;
+    end else if (last_write) begin
+      unit_busy <= 1'b0;
+    end
+  end
+
+  assign unit_clock_enable = (start || unit_busy) && !bist_active || !rst_n;
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_clock_enable),
+    .test_mode(test_mode),
+    .gated_clk(unit_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,12 +163,12 @@ module mapping #(
   logic [2:0]         turn [LANES];
 
   // tag[1]: data on ram_rdata
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     word <= ram_rdata;
   end
 
   // tag[2]
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     logic signed [31:0] shifted_re;
     logic signed [31:0] shifted_im;
     shifted_re = $signed(word[63:32]) >>> norm_shift;
@@ -151,7 +181,7 @@ module mapping #(
   end
 
   // tag[3]
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     scaled_re_in <= 18'(small_re);
     scaled_im_in <= -18'(small_im);
     gain_d <= gain;
@@ -160,7 +190,7 @@ module mapping #(
   end
 
   // tag[4] and tag[5]: the product by R in two halves
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     part_low_re <= scaled_re_in * $signed({1'b0, gain_d[8:0]});
     part_low_im <= scaled_im_in * $signed({1'b0, gain_d[8:0]});
     part_high_re <= scaled_re_in * $signed({1'b0, gain_d[16:9]});
@@ -169,7 +199,7 @@ module mapping #(
     silent_m <= silent_d;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     product_re <= 36'(part_low_re) + (36'(part_high_re) <<< 9);
     product_im <= 36'(part_low_im) + (36'(part_high_im) <<< 9);
     exponent_p <= exponent_m;
@@ -186,7 +216,7 @@ module mapping #(
   endfunction
 
   // tag[6] and tag[7]: shift by q + 1, then saturate
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (silent_p) begin
       shifted_re <= '0;
       shifted_im <= '0;
@@ -196,13 +226,13 @@ module mapping #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     weight_re <= sat16(shifted_re);
     weight_im <= sat16(shifted_im);
   end
 
   // tag[8]
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     logic [5:0] beam;
     diff <= 17'(weight_re) - 17'(weight_im);
     total <= 17'(weight_re) + 17'(weight_im);
@@ -214,7 +244,7 @@ module mapping #(
   end
 
   // tag[9] and tag[10]: one product by C = 181 x 2^8 + 5 for every lane
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     odd_high_re <= diff * 25'sd181;
     odd_high_im <= total * 25'sd181;
     odd_low_re <= diff * 20'sd5;
@@ -225,7 +255,7 @@ module mapping #(
     held_ky <= beam_ky;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     logic [6:0] antenna;
     even_re <= {{2{held_re[15]}}, held_re, 16'd0};
     even_im <= {{2{held_im[15]}}, held_im, 16'd0};
@@ -244,6 +274,7 @@ module mapping #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     mapping_lane u_lane (
       .clk(clk),
+      .datapath_clk(unit_clk),
       .rst_n(rst_n),
       .valid(tag[11].valid),
       .first(tag[11].slot == 4'd0),
@@ -300,7 +331,7 @@ module mapping #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     logic [6:0] antenna;
     antenna = serial_base + 7'(serial_lane);
     if (serial && !antenna[0]) begin
@@ -311,5 +342,17 @@ module mapping #(
   end
 
   assign weight_we = 1'b1;
+
+  assign last_write = serial && serial_lane == 3'(LANES - 1) && last_pass;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !unit_clock_enable && (running || tag[0].valid || tag[11].valid || tag[14].valid || lane_done[0]
+                                        || serial)) begin
+      $error("mapping: pipeline stage loaded with its clock gate closed");
+    end
+    if (rst_n && unit_clock_enable && done) begin
+      $error("mapping: clock gate open after done");
+    end
+  end
 
 endmodule

@@ -1,5 +1,6 @@
 module mapping_lane (
   input  logic               clk,
+  input  logic               datapath_clk,
   input  logic               rst_n,
   input  logic               valid,
   input  logic               first,
@@ -25,7 +26,7 @@ module mapping_lane (
   logic signed [39:0] sum_im;
 
   // rot(x, m): the odd or even product, then floor(m/2) quarter turns
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     logic signed [33:0] p;
     logic signed [33:0] q;
     p = turn[0] ? odd_re : even_re;
@@ -61,7 +62,7 @@ module mapping_lane (
   end
 
   // negation folds into the accumulate as an inverted operand with carry in
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     logic signed [39:0] base_re;
     logic signed [39:0] base_im;
     logic signed [39:0] add_re;
@@ -74,7 +75,6 @@ module mapping_lane (
       sum_re <= base_re + add_re + 40'(negate_re);
       sum_im <= base_im + add_im + 40'(negate_im);
     end
-    sum_last <= term_valid && term_last;
   end
 
   always_ff @(posedge clk) begin
@@ -85,6 +85,10 @@ module mapping_lane (
       term_valid <= valid;
       result_valid <= sum_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_last <= term_valid && term_last;
   end
 
   // sat_16((sum + 2^18) >> 19)
@@ -99,7 +103,7 @@ module mapping_lane (
     return scaled[15:0];
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (sum_last) begin
       result <= {round_weight(sum_re), round_weight(sum_im)};
     end

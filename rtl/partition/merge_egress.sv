@@ -32,6 +32,7 @@ module merge_egress (
   logic        data_valid;
   logic [7:0]  data_tag;
   logic        data_last;
+  logic        unit_clock_enable;
 
   // a beat is issued once its four reads can follow each other
   assign issue = busy && issued != 7'd64 && credits != 8'd0 && (!reading || step == 2'd3);
@@ -82,8 +83,17 @@ module merge_egress (
         beat <= beat + 6'd1;
       end
     end
-    ram_addr <= {beat, step};
-    port_last <= beat == 6'd63 && step == 2'd3;
+  end
+
+  // the beat registers load only while a beat is in flight, and synthesis turns that enable into
+  // their clock gate; credits, busy and the cycle count stay on the free clock
+  assign unit_clock_enable = reading || ram_ce || data_valid;
+
+  always_ff @(posedge clk) begin
+    if (unit_clock_enable) begin
+      ram_addr <= {beat, step};
+      port_last <= beat == 6'd63 && step == 2'd3;
+    end
   end
 
   assign ram_we = 1'b0;
@@ -116,8 +126,10 @@ module merge_egress (
   end
 
   always_ff @(posedge clk) begin
-    data_tag <= ram_addr;
-    data_last <= port_last;
+    if (unit_clock_enable) begin
+      data_tag <= ram_addr;
+      data_last <= port_last;
+    end
     // constant slices: a variable-base part-select write is read wrongly by some tools
     for (int w = 0; w < 4; w++) begin
       if (data_valid && data_tag[1:0] == 2'(w)) begin
@@ -128,6 +140,15 @@ module merge_egress (
       merge_user <= data_tag[7:5];
       merge_row <= data_tag[4:2];
       merge_rbg <= rbg;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !unit_clock_enable && (reading || ram_ce || data_valid)) begin
+      $error("merge_egress: beat in flight with the beat registers disabled");
+    end
+    if (rst_n && unit_clock_enable && !reading && !ram_ce && !data_valid) begin
+      $error("merge_egress: beat registers enabled with no beat in flight");
     end
   end
 

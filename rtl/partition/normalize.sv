@@ -1,6 +1,7 @@
 module normalize (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         start,
   input  logic [4:0]   beam_count,
   input  logic [31:0]  y_max,
@@ -57,6 +58,10 @@ module normalize (
   logic [16:0]        result_gain;
   logic [4:0]         result_exponent;
   logic [2:0]         result_user;
+
+  logic               unit_busy;
+  logic               unit_clock_enable;
+  logic               unit_clk;
 
   assign count_end = (beam_count == 5'd0) ? 4'd15 : 4'(beam_count - 5'd1);
   assign slot_end = start ? count_end : last_slot;
@@ -116,10 +121,40 @@ module normalize (
     end
   end
 
+  // unit clock gate, open from start until the last user's gain is out
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_busy <= 1'b0;
+    end else if (start) begin
+      unit_busy <= 1'b1;
+    end else if (result_valid && result_user == 3'd7) begin
+      unit_busy <= 1'b0;
+    end
+  end
+
+  assign unit_clock_enable = start || unit_busy || !rst_n;
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_clock_enable),
+    .test_mode(test_mode),
+    .gated_clk(unit_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !unit_clock_enable && (issue || valid_1 || valid_2 || valid_3 || valid_4 || power_valid
+                                        || result_valid)) begin
+      $error("normalize: pipeline stage loaded with its clock gate closed");
+    end
+    if (rst_n && unit_clock_enable && done) begin
+      $error("normalize: clock gate open after done");
+    end
+  end
+
   assign ram_we = 1'b0;
   assign ram_wdata = 64'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     ram_addr <= {1'b0, user, slot};
     first_1 <= (slot == 4'd0);
     last_1 <= (slot == slot_end);
@@ -137,7 +172,7 @@ module normalize (
   assign small_re = word_re >>> norm_shift;
   assign small_im = word_im >>> norm_shift;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     y_re <= small_re[16:0];
     y_im <= small_im[16:0];
   end
@@ -145,11 +180,11 @@ module normalize (
   assign square_re = y_re * y_re;
   assign square_im = y_im * y_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     energy <= square_re + square_im;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (valid_4) begin
       power <= (first_4 ? 38'd0 : power) + 38'(energy);
     end
@@ -157,6 +192,7 @@ module normalize (
 
   reciprocal_sqrt u_reciprocal_sqrt (
     .clk(clk),
+    .datapath_clk(unit_clk),
     .rst_n(rst_n),
     .in_valid(power_valid),
     .power(power),

@@ -33,7 +33,7 @@ module precoder_partition #(
 );
 
   // pin registers
-  // test_mode is static and drives the SRAM clock gates directly, so it has no pin register.
+  // test_mode is static and drives the clock gates directly, so it has no pin register.
   logic         core_rst_n;
   logic         deal_valid_q;
   logic [191:0] deal_data_q;
@@ -128,6 +128,7 @@ module precoder_partition #(
   beam_union u_beam_union (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .union_start(load_end),
     .union_buffer(load_buffer),
     .scan_ce(scan_ce),
@@ -179,6 +180,7 @@ module precoder_partition #(
   gram u_gram (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .start(gram_start),
     .beam_count(beam_count),
     .cfg_loading(proc_cfg_loading),
@@ -195,6 +197,7 @@ module precoder_partition #(
     .clk(clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
+    .bist_active(bist_active),
     .ram_rdata(scratch_rdata),
     .ldl_start(ldl_start),
     .gram_shift(gram_shift),
@@ -219,6 +222,7 @@ module precoder_partition #(
   normalize u_normalize (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .start(normalize_start),
     .beam_count(beam_count),
     .y_max(y_max),
@@ -246,6 +250,8 @@ module precoder_partition #(
   ) u_mapping (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .bist_active(bist_active),
     .start(mapping_start),
     .beam_count(beam_count),
     .sel(sel),

@@ -1,5 +1,6 @@
 module reciprocal (
   input  logic        clk,
+  input  logic        datapath_clk,
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic [31:0] divisor,
@@ -42,7 +43,7 @@ module reciprocal (
     aligned = divisor << (5'd31 - top);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     mantissa_1 <= aligned[31:16];
     exponent_1 <= top;
   end
@@ -53,7 +54,7 @@ module reciprocal (
     .seed(seed_lookup)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     mantissa_2 <= mantissa_1;
     seed_2 <= seed_lookup;
     exponent_2 <= exponent_1;
@@ -62,7 +63,7 @@ module reciprocal (
   // one Newton step
   assign estimate = mantissa_2 * seed_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     seed_3 <= seed_2;
     error_3 <= 18'h20000 - {1'b0, estimate[32:16]};
     exponent_3 <= exponent_2;
@@ -70,7 +71,7 @@ module reciprocal (
 
   assign refined = seed_3 * error_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     inverse <= refined[32:16];
     exponent <= exponent_3;
   end

@@ -1,5 +1,6 @@
 module reciprocal_sqrt (
   input  logic        clk,
+  input  logic        datapath_clk,
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic [37:0] power,
@@ -52,7 +53,7 @@ module reciprocal_sqrt (
     aligned = power << (6'd37 - top);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (top[0]) begin
       mantissa_1 <= aligned[37:6];
     end else begin
@@ -68,7 +69,7 @@ module reciprocal_sqrt (
     .seed(seed_lookup)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     mantissa_2 <= mantissa_1;
     seed_2 <= seed_lookup;
     exponent_2 <= exponent_1;
@@ -78,7 +79,7 @@ module reciprocal_sqrt (
   // one Newton step
   assign square = seed_2 * seed_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     mantissa_3 <= mantissa_2;
     seed_3 <= seed_2;
     square_3 <= square[31:15];
@@ -88,7 +89,7 @@ module reciprocal_sqrt (
 
   assign product = mantissa_3 * square_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     seed_4 <= seed_3;
     factor_4 <= 17'd98304 - product[48:32];
     exponent_4 <= exponent_3;
@@ -97,7 +98,7 @@ module reciprocal_sqrt (
 
   assign refined = seed_4 * factor_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (zero_4) begin
       gain <= 17'd0;
       exponent <= 5'd0;

@@ -2,6 +2,7 @@ module solver (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_mode,
+  input  logic              bist_active,
   input  logic [63:0]       ram_rdata,
   input  logic              ldl_start,
   input  logic signed [6:0] gram_shift,
@@ -102,6 +103,10 @@ module solver (
   logic signed [31:0] scaled_im;
   logic signed [23:0] factor_re;
   logic signed [23:0] factor_im;
+  logic               ldl_busy;
+  logic               substitution_busy;
+  logic               unit_clock_enable;
+  logic               unit_clk;
 
   // the two phases never overlap, so the last start chooses the owner
   always_ff @(posedge clk) begin
@@ -114,8 +119,20 @@ module solver (
     end
   end
 
+  // unit clock gate, open from each start until that unit's last write; BIST keeps it closed
+  assign unit_clock_enable = (ldl_start || substitution_start || ldl_busy || substitution_busy) && !bist_active
+                             || !rst_n;
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_clock_enable),
+    .test_mode(test_mode),
+    .gated_clk(unit_clk)
+  );
+
   ldl u_ldl (
     .clk(clk),
+    .datapath_clk(unit_clk),
     .rst_n(rst_n),
     .start(ldl_start),
     .gram_shift(gram_shift),
@@ -126,6 +143,7 @@ module solver (
     .ram_wdata(ldl_ram_wdata),
     .ram_rdata(ram_rdata),
     .done(ldl_done),
+    .busy(ldl_busy),
     .pivot_clamp(pivot_clamp),
     .lower_read_index(ldl_lower_read_index),
     .lower_read_re(lower_read_re),
@@ -162,6 +180,7 @@ module solver (
     .GROUP(GROUP)
   ) u_substitution (
     .clk(clk),
+    .datapath_clk(unit_clk),
     .rst_n(rst_n),
     .start(substitution_start),
     .beam_count(beam_count),
@@ -172,6 +191,7 @@ module solver (
     .ram_wdata(substitution_ram_wdata),
     .ram_rdata(ram_rdata),
     .done(substitution_done),
+    .busy(substitution_busy),
     .y_max(y_max),
     .lower_read_index(sub_lower_read_index),
     .lower_read_re(lower_read_re),
@@ -215,13 +235,13 @@ module solver (
   assign lower_write_re = substituting ? sub_lower_write_re : ldl_lower_write_re;
   assign lower_write_im = substituting ? sub_lower_write_im : ldl_lower_write_im;
 
-  // each entry of both stores has its own clock gate, in place of an enable on every bit;
-  // the gates are open during reset as everywhere else
+  // each entry of both stores has its own clock gate behind the unit gate, in place of an enable on
+  // every bit; the gates are open during reset as everywhere else
   for (genvar e = 0; e < 28; e++) begin : g_lower
     logic entry_clk;
 
     clock_gate u_clock_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable((lower_write && (lower_write_index == 5'(e))) || !rst_n),
       .test_mode(test_mode),
       .gated_clk(entry_clk)
@@ -257,7 +277,7 @@ module solver (
     logic entry_clk;
 
     clock_gate u_clock_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable((vector_write && (vector_write_index == STORE_BITS'(e))) || !rst_n),
       .test_mode(test_mode),
       .gated_clk(entry_clk)
@@ -282,7 +302,7 @@ module solver (
 
   // complex multiply-accumulate
   multiply_accumulate u_multiply_accumulate (
-    .clk(clk),
+    .clk(unit_clk),
     .conj_a(substituting && sub_multiply_conj),
     .conj_b(!substituting),
     .a_re(substituting ? sub_multiply_a_re : ldl_multiply_a_re),
@@ -306,7 +326,7 @@ module solver (
 
   // scaling by a reciprocal
   scale_multiply u_scale_multiply (
-    .clk(clk),
+    .clk(unit_clk),
     .operand_re(substituting ? sub_scale_operand_re : ldl_scale_operand_re),
     .operand_im(substituting ? sub_scale_operand_im : ldl_scale_operand_im),
     .inverse(substituting ? sub_scale_inverse : ldl_scale_inverse),
@@ -316,5 +336,15 @@ module solver (
     .factor_re(factor_re),
     .factor_im(factor_im)
   );
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !unit_clock_enable && (ldl_accumulate || sub_accumulate || lower_write || vector_write
+                                        || ldl_ram_ce || substitution_ram_ce)) begin
+      $error("solver: datapath stage loaded with its clock gate closed");
+    end
+    if (rst_n && unit_clock_enable && (ldl_done || substitution_done)) begin
+      $error("solver: clock gate open after done");
+    end
+  end
 
 endmodule

@@ -4,6 +4,7 @@ module substitution #(
   localparam int STORE_BITS = (GROUP > 1) ? $clog2(GROUP) + 3 : 3
 ) (
   input  logic        clk,
+  input  logic        datapath_clk,
   input  logic        rst_n,
   input  logic        start,
   input  logic [4:0]  beam_count,
@@ -14,6 +15,7 @@ module substitution #(
   output logic [63:0] ram_wdata,
   input  logic [63:0] ram_rdata,
   output logic        done,
+  output logic        busy,
   output logic [31:0] y_max,
   output logic [4:0]  lower_read_index,
   input  logic [23:0] lower_read_re,
@@ -194,7 +196,7 @@ module substitution #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     load_index_1 <= load_count;
     load_index_2 <= load_index_1;
   end
@@ -204,7 +206,7 @@ module substitution #(
   assign lower_write_re = ram_rdata[55:32];
   assign lower_write_im = ram_rdata[23:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (load_valid_2 && (load_index_2 >= 6'd28)) begin
       inverse[3'(load_index_2 - 6'd28)] <= ram_rdata[16:0];
       exponent[3'(load_index_2 - 6'd28)] <= ram_rdata[21:17];
@@ -353,7 +355,18 @@ module substitution #(
     end
   end
 
+  // open for the datapath from start until the largest Y is taken
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+    end else if (end_6) begin
+      busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
     first_1 <= mac_first;
     last_1 <= mac_last;
     backward_1 <= backward;
@@ -449,7 +462,7 @@ module substitution #(
   end
 
   // largest |Re Y| or |Im Y|
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (magnitude(result_re) > magnitude(result_im)) begin
       peak <= magnitude(result_re);
     end else begin
@@ -460,14 +473,18 @@ module substitution #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       peak_valid <= 1'b0;
-      y_max <= 32'd0;
     end else begin
       peak_valid <= write_final && write_backward;
-      if (start) begin
-        y_max <= 32'd0;
-      end else if (peak_valid && (peak > y_max)) begin
-        y_max <= peak;
-      end
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (!rst_n) begin
+      y_max <= 32'd0;
+    end else if (start) begin
+      y_max <= 32'd0;
+    end else if (peak_valid && (peak > y_max)) begin
+      y_max <= peak;
     end
   end
 
@@ -482,7 +499,7 @@ module substitution #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (mac_issue && mac_first && !backward) begin
       ram_addr <= {1'b0, entry, mac_slot};
     end else if (write_final && write_backward) begin
