@@ -67,3 +67,12 @@ macro_mw.fakeram_256x64 = 0.89
 [[goal]]
 figure = "power_mw"
 max = 19.7
+
+# unit clock gates: one closing a cycle early and one held open
+[[fault]]
+patch = "tests/faults/partition_gate_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/partition_gate_open.patch"
+fails = "bench"
