@@ -1,7 +1,6 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  input  logic test_mode,
   output logic rst_out_n
 );
 
@@ -18,7 +17,9 @@ module reset_sync (
     end
   end
 
-  // scan controls the reset straight from the port
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // The output comes from stage2 in test mode too, so that every synchronous reset behind it is timed on
+  // this clock alone and synthesis can gate its registers. Scan still controls the reset from the port,
+  // which clears both stages at once and is released two clock edges later.
+  assign rst_out_n = stage2;
 
 endmodule

@@ -166,28 +166,24 @@ module precoder (
   reset_sync u_core_reset (
     .clk(clk),
     .rst_in_n(rst_n),
-    .test_mode(test_mode),
     .rst_out_n(core_rst_n)
   );
 
   reset_sync u_port_reset (
     .clk(clk),
     .rst_in_n(rst_n),
-    .test_mode(test_mode),
     .rst_out_n(port_rst_n)
   );
 
   reset_sync u_apb_reset (
     .clk(apb_pclk),
     .rst_in_n(apb_presetn),
-    .test_mode(test_mode),
     .rst_out_n(apb_rst_n)
   );
 
   reset_sync u_link_reset (
     .clk(apb_pclk),
     .rst_in_n(rst_n),
-    .test_mode(test_mode),
     .rst_out_n(link_rst_n)
   );
 
