@@ -28,6 +28,8 @@ module corner_turn (
   logic [1:0]   bank_enable;
   logic [1:0]   bank_clk;
   logic [191:0] column [0:1];
+  logic         unit_clock_enable;
+  logic         column_clk;
 
   // bank control
   assign read_now = bank_full[read_bank] && (read_gap == 2'd0);
@@ -116,16 +118,36 @@ module corner_turn (
     end
   end
 
-  // read_select is a copy of read_bank, so that the column mux and its
-  // enable keep their 200 loads off the bank control
+  // read_select is a copy of read_bank, so that the column mux keeps its
+  // 200 loads off the bank control
   assign read_load = bank_full[read_select] && (read_gap == 2'd0);
 
+  // column stage clock
+  // The banks have gates of their own that follow the writes and reads, so
+  // this gate covers only the column registers and no flop sits behind two.
+  assign unit_clock_enable = read_load || !rst_n;
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_clock_enable),
+    .test_mode(test_mode),
+    .gated_clk(column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    out_data <= column[read_select];
+    out_user <= bank_user[read_select];
+    out_column <= read_count;
+    out_rbg <= bank_rbg[read_select];
+  end
+
+  // gate checks
   always_ff @(posedge clk) begin
-    if (read_load) begin
-      out_data <= column[read_select];
-      out_user <= bank_user[read_select];
-      out_column <= read_count;
-      out_rbg <= bank_rbg[read_select];
+    if (rst_n && read_now && !unit_clock_enable) begin
+      $error("%m: column read with the column stage's clock gate closed");
+    end
+    if (rst_n && unit_clock_enable && !read_now) begin
+      $error("%m: column stage's clock gate open with no column read");
     end
   end
 

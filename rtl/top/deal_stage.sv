@@ -4,6 +4,7 @@ module deal_stage #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         clear_n,
+  input  logic         test_mode,
 
   // from the west
   input  logic         reset_in_n,
@@ -42,6 +43,9 @@ module deal_stage #(
   localparam logic [2:0] SOUTH = 3'(2 * COLUMN);
   localparam logic [2:0] NORTH = 3'(2 * COLUMN + 1);
 
+  logic unit_clock_enable;
+  logic beat_clk;
+
   // column reset
   // cleared straight from the reset port, as the synchronizers are, so that no partition leaves reset
   // while the port is low, and released one cycle behind the previous column
@@ -68,16 +72,37 @@ module deal_stage #(
     end
   end
 
+  // beat registers, clocked only when a beat arrives
+  assign unit_clock_enable = in_valid || !rst_n;
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_clock_enable),
+    .test_mode(test_mode),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    out_partition <= in_partition;
+    out_data <= in_data;
+    out_user <= in_user;
+    out_rbg <= in_rbg;
+    out_row <= in_row;
+  end
+
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      out_partition <= in_partition;
-      out_data <= in_data;
-      out_user <= in_user;
-      out_rbg <= in_rbg;
-      out_row <= in_row;
-    end
     out_loading <= in_loading;
     out_floor <= in_floor;
+  end
+
+  // gate checks
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid && !unit_clock_enable) begin
+      $error("%m: beat arrived with the beat registers' clock gate closed");
+    end
+    if (rst_n && unit_clock_enable && !in_valid) begin
+      $error("%m: beat registers' clock gate open with no beat");
+    end
   end
 
   // partition state back to the west

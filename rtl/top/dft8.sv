@@ -3,6 +3,7 @@ module dft8 #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 in_valid,
   input  logic [191:0]         in_data,
   input  logic [TAG_WIDTH-1:0] in_tag,
@@ -20,6 +21,8 @@ module dft8 #(
   localparam int UPPER = 32 - SPLIT;
 
   logic [4:0]                 valid_pipe;
+  logic                       unit_clock_enable;
+  logic                       stage_clk;
   logic [TAG_WIDTH-1:0]       tag_pipe [0:4];
 
   logic signed [12:0]         in_re [0:7];
@@ -91,7 +94,29 @@ module dft8 #(
     end
   end
 
+  // stage clock
+  // The stages load only while a beat is at the input or in stages 1 to 4. valid_pipe stays on the free
+  // clock, since it must see the next beat arrive.
+  assign unit_clock_enable = in_valid || valid_pipe[3:0] != 4'd0 || !rst_n;
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_clock_enable),
+    .test_mode(test_mode),
+    .gated_clk(stage_clk)
+  );
+
+  // gate checks
   always_ff @(posedge clk) begin
+    if (rst_n && !unit_clock_enable && (in_valid || valid_pipe[3:0] != 4'd0)) begin
+      $error("%m: a beat reached a stage behind the closed clock gate");
+    end
+    if (rst_n && unit_clock_enable && !in_valid && valid_pipe[3:0] == 4'd0) begin
+      $error("%m: clock gate open with no beat in the pipeline");
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
     tag_pipe[0] <= in_tag;
     for (int i = 1; i < 5; i++) begin
       tag_pipe[i] <= tag_pipe[i-1];
@@ -110,7 +135,7 @@ module dft8 #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     for (int c = 0; c < 4; c++) begin
       s1_sum_re[c] <= in_re[c] + in_re[c+4];
       s1_sum_im[c] <= in_im[c] + in_im[c+4];
@@ -125,7 +150,7 @@ module dft8 #(
   // slot c+2 for k = 2, 6). s2_odd_* holds the differences of c = 0, 2 as
   // they are and, for c = 1, 3, their (re - im, re + im) pre-sum of the odd
   // turns.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     for (int c = 0; c < 2; c++) begin
       s2_even_re[c] <= 14'(s1_sum_re[c]) + 14'(s1_sum_re[c+2]);
       s2_even_im[c] <= 14'(s1_sum_im[c]) + 14'(s1_sum_im[c+2]);
@@ -206,7 +231,7 @@ module dft8 #(
   end
 
   // even k has no odd columns
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     for (int k = 0; k < 8; k++) begin
       s3_even_re[k] <= even_re[k];
       s3_even_im[k] <= even_im[k];
@@ -256,7 +281,7 @@ module dft8 #(
   end
 
   // even k needs no product and is final here
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     for (int k = 0; k < 8; k++) begin
       if (k % 2 == 1) begin
         s4_sum_re[k] <= sum_re[k][31:SPLIT];
@@ -289,7 +314,7 @@ module dft8 #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     for (int k = 0; k < 8; k++) begin
       out_data[24*k+12 +: 12] <= beam_re[k];
       out_data[24*k +: 12] <= beam_im[k];

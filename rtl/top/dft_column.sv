@@ -1,6 +1,7 @@
 module dft_column (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         in_valid,
   input  logic [191:0] in_data,
   input  logic [2:0]   in_user,
@@ -18,6 +19,7 @@ module dft_column (
   ) u_dft8 (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .in_valid(in_valid),
     .in_data(in_data),
     .in_tag({in_user, in_column, in_rbg}),

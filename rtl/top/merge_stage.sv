@@ -3,6 +3,7 @@ module merge_stage #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // weight beats from the west
   input  logic         in_valid,
@@ -57,8 +58,10 @@ module merge_stage #(
   localparam int SOUTH = 2 * COLUMN;
   localparam int NORTH = 2 * COLUMN + 1;
 
-  logic         hold;
+  logic         beat_in;
   logic [269:0] next_beat;
+  logic         unit_clock_enable;
+  logic         beat_clk;
 
   // credits
   always_ff @(posedge clk) begin
@@ -89,14 +92,33 @@ module merge_stage #(
     end
   end
 
-  assign hold = !(in_valid || merge_valid[0] || merge_valid[1]);
+  assign beat_in = in_valid || merge_valid[0] || merge_valid[1];
   assign next_beat = ({270{merge_valid[0]}} & {merge_data[255:0], merge_user[2:0], merge_rbg[7:0], merge_row[2:0]})
                    | ({270{merge_valid[1]}} & {merge_data[511:256], merge_user[5:3], merge_rbg[15:8], merge_row[5:3]})
-                   | ({270{in_valid}} & {in_data, in_user, in_rbg, in_row})
-                   | ({270{hold}} & {out_data, out_user, out_rbg, out_row});
+                   | ({270{in_valid}} & {in_data, in_user, in_rbg, in_row});
 
-  always_ff @(posedge clk) begin
+  // beat registers, clocked only on a beat
+  assign unit_clock_enable = beat_in || !rst_n;
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_clock_enable),
+    .test_mode(test_mode),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     {out_data, out_user, out_rbg, out_row} <= next_beat;
+  end
+
+  // gate checks
+  always_ff @(posedge clk) begin
+    if (rst_n && beat_in && !unit_clock_enable) begin
+      $error("%m: beat arrived with the beat registers' clock gate closed");
+    end
+    if (rst_n && unit_clock_enable && !beat_in) begin
+      $error("%m: beat registers' clock gate open with no beat");
+    end
   end
 
   // partition status

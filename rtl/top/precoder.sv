@@ -322,6 +322,7 @@ module precoder (
   dft_row u_dft_row (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .in_valid(ingress_valid),
     .in_data(ingress_data),
     .in_user(ingress_user),
@@ -353,6 +354,7 @@ module precoder (
   dft_column u_dft_column (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .in_valid(turn_valid),
     .in_data(turn_data),
     .in_user(turn_user),
@@ -406,6 +408,7 @@ module precoder (
     .clk(clk),
     .rst_n(core_rst_n),
     .clear_n(rst_n),
+    .test_mode(test_mode),
     .reset_in_n(stage_reset_n[0]),
     .in_valid(stage_valid[0]),
     .in_partition(stage_partition[0]),
@@ -441,6 +444,7 @@ module precoder (
     .clk(clk),
     .rst_n(core_rst_n),
     .clear_n(rst_n),
+    .test_mode(test_mode),
     .reset_in_n(stage_reset_n[1]),
     .in_valid(stage_valid[1]),
     .in_partition(stage_partition[1]),
@@ -476,6 +480,7 @@ module precoder (
     .clk(clk),
     .rst_n(core_rst_n),
     .clear_n(rst_n),
+    .test_mode(test_mode),
     .reset_in_n(stage_reset_n[2]),
     .in_valid(stage_valid[2]),
     .in_partition(stage_partition[2]),
@@ -511,6 +516,7 @@ module precoder (
     .clk(clk),
     .rst_n(core_rst_n),
     .clear_n(rst_n),
+    .test_mode(test_mode),
     .reset_in_n(stage_reset_n[3]),
     .in_valid(stage_valid[3]),
     .in_partition(stage_partition[3]),
@@ -559,6 +565,7 @@ module precoder (
   ) u_merge_stage_0 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .in_valid(chain_valid[0]),
     .in_data(chain_data[0]),
     .in_user(chain_user[0]),
@@ -607,6 +614,7 @@ module precoder (
   ) u_merge_stage_1 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .in_valid(chain_valid[1]),
     .in_data(chain_data[1]),
     .in_user(chain_user[1]),
@@ -655,6 +663,7 @@ module precoder (
   ) u_merge_stage_2 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .in_valid(chain_valid[2]),
     .in_data(chain_data[2]),
     .in_user(chain_user[2]),
@@ -703,6 +712,7 @@ module precoder (
   ) u_merge_stage_3 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .in_valid(chain_valid[3]),
     .in_data(chain_data[3]),
     .in_user(chain_user[3]),
