@@ -103,19 +103,28 @@ from = ["apb_presetn"]
 to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 reason = "the APB reset's synchronizer"
 
-# the synchronizers and the column reset registers assert their output at once, through the flops' clear,
-# and release it on a clock edge; the domains' flops and the partitions take that reset synchronously, so
-# only its assertion arrives unclocked
+# The synchronizers drive every reset in every mode, test mode included, so the raw ports reach only them
+# and the column reset registers, which pass the core reset to the partitions.
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "apb_presetn"]
-reason = "assertion passes through the asynchronous clears of the synchronizers and of the column reset registers to the synchronous resets of their domains and of the partitions; it holds for at least two cycles of the domain's clock, and release is synchronized, since each column register's D still holds the cleared value when the port is released"
+from = ["rst_n"]
+to = ["u_deal_stage_*.reset_out_n"]
+reason = "rst_n clears the column reset registers at once, and the partitions take their output as a synchronous reset that holds for at least two clk cycles; release is synchronized, since each column register's D comes from the core reset synchronizer or the previous column and still holds the cleared value when the port is released"
 
 [[crossing]]
 scheme = "other"
 from = ["tap_trst_n"]
 to = ["u_tap_controller.*"]
 reason = "IEEE 1149.1 TRST clears the TAP asynchronously; it is released with tap_tck low and TMS high, as the integration notes require, so no tck edge meets the release"
+
+# unit clock gates: one closes a cycle early, one stays open with no beat
+[[fault]]
+patch = "tests/faults/precoder_dft_gate_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/precoder_dft_gate_open.patch"
+fails = "bench"
 
 # unread inputs
 [[allow]]
