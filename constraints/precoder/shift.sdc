@@ -16,7 +16,7 @@ set_timing_derate -late -net_delay 1.05
 # shifting holds test mode and the scan enable high
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
-# the tester holds both resets released while it shifts, since test mode passes them straight to the registers
+# the tester holds both resets released while it shifts, so that the synchronizers and the column reset registers stay released
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports apb_presetn]
 
