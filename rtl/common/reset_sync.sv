@@ -17,9 +17,9 @@ module reset_sync (
     end
   end
 
-  // The output comes from stage2 in test mode too, so that every synchronous reset behind it is timed on
-  // this clock alone and synthesis can gate its registers. Scan still controls the reset from the port,
-  // which clears both stages at once and is released two clock edges later.
+  // No test bypass: the reset comes from stage2 in every mode, so that it is timed on this clock alone and
+  // synthesis can gate the registers that it resets. In test mode the port still clears both stages at once,
+  // and the reset is released two clock edges after the port.
   assign rst_out_n = stage2;
 
 endmodule
