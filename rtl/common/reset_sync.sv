@@ -1,7 +1,6 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  input  logic test_mode,
   output logic rst_out_n
 );
 
@@ -18,7 +17,9 @@ module reset_sync (
     end
   end
 
-  // scan controls the reset straight from the port
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // No test bypass: the reset comes from stage2 in every mode, so that it is timed on this clock alone and
+  // synthesis can gate the registers that it resets. In test mode the port still clears both stages at once,
+  // and the reset is released two clock edges after the port.
+  assign rst_out_n = stage2;
 
 endmodule

@@ -166,28 +166,24 @@ module precoder (
   reset_sync u_core_reset (
     .clk(clk),
     .rst_in_n(rst_n),
-    .test_mode(test_mode),
     .rst_out_n(core_rst_n)
   );
 
   reset_sync u_port_reset (
     .clk(clk),
     .rst_in_n(rst_n),
-    .test_mode(test_mode),
     .rst_out_n(port_rst_n)
   );
 
   reset_sync u_apb_reset (
     .clk(apb_pclk),
     .rst_in_n(apb_presetn),
-    .test_mode(test_mode),
     .rst_out_n(apb_rst_n)
   );
 
   reset_sync u_link_reset (
     .clk(apb_pclk),
     .rst_in_n(rst_n),
-    .test_mode(test_mode),
     .rst_out_n(link_rst_n)
   );
 
@@ -326,6 +322,7 @@ module precoder (
   dft_row u_dft_row (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .in_valid(ingress_valid),
     .in_data(ingress_data),
     .in_user(ingress_user),
@@ -357,6 +354,7 @@ module precoder (
   dft_column u_dft_column (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .in_valid(turn_valid),
     .in_data(turn_data),
     .in_user(turn_user),
@@ -410,6 +408,7 @@ module precoder (
     .clk(clk),
     .rst_n(core_rst_n),
     .clear_n(rst_n),
+    .test_mode(test_mode),
     .reset_in_n(stage_reset_n[0]),
     .in_valid(stage_valid[0]),
     .in_partition(stage_partition[0]),
@@ -445,6 +444,7 @@ module precoder (
     .clk(clk),
     .rst_n(core_rst_n),
     .clear_n(rst_n),
+    .test_mode(test_mode),
     .reset_in_n(stage_reset_n[1]),
     .in_valid(stage_valid[1]),
     .in_partition(stage_partition[1]),
@@ -480,6 +480,7 @@ module precoder (
     .clk(clk),
     .rst_n(core_rst_n),
     .clear_n(rst_n),
+    .test_mode(test_mode),
     .reset_in_n(stage_reset_n[2]),
     .in_valid(stage_valid[2]),
     .in_partition(stage_partition[2]),
@@ -515,6 +516,7 @@ module precoder (
     .clk(clk),
     .rst_n(core_rst_n),
     .clear_n(rst_n),
+    .test_mode(test_mode),
     .reset_in_n(stage_reset_n[3]),
     .in_valid(stage_valid[3]),
     .in_partition(stage_partition[3]),
@@ -563,6 +565,7 @@ module precoder (
   ) u_merge_stage_0 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .in_valid(chain_valid[0]),
     .in_data(chain_data[0]),
     .in_user(chain_user[0]),
@@ -611,6 +614,7 @@ module precoder (
   ) u_merge_stage_1 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .in_valid(chain_valid[1]),
     .in_data(chain_data[1]),
     .in_user(chain_user[1]),
@@ -659,6 +663,7 @@ module precoder (
   ) u_merge_stage_2 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .in_valid(chain_valid[2]),
     .in_data(chain_data[2]),
     .in_user(chain_user[2]),
@@ -707,6 +712,7 @@ module precoder (
   ) u_merge_stage_3 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .in_valid(chain_valid[3]),
     .in_data(chain_data[3]),
     .in_user(chain_user[3]),
