@@ -78,3 +78,4 @@ s08,both,release 1.2: clean make -j2 signoff THREADS=4 RELEASE=1 of commit 50b19
 s08,partition,the same run's partition: SIGNOFF PASS with the power goal and record,0.050,0.000,0.009,0,0,19538
 h07,precoder,make handoff on the s08 build (the ECO's views): LEF liberty GDS and stand-alone SDC read-backs met (1010 s),,,,,,
 c16,both,ci from a clean clone of commit 7351609: passed in 936 s (release 1.1's bench row listed open in signoff/pending as expected),,,,,,
+w01,both,power by unit and by phase window on release 1.2's layouts rebuilt from commit 4d7eb62: partition 19.64 mW (idle units 5.40 mW of 12.03 mW in cells); top's own cells 14.64 mW; block 142.4 to 149.7 mW in the copy Gram LDL and substitution windows against 175.8 mW in the mapping window (no layout),,,,,,
