@@ -6,8 +6,9 @@ from the review of the plan and 12 to 17 from the second review. Case 18
 came from a failing gate-level run after RTL freeze (run t11), cases 19 and
 20 from the power and hand-off work of release 1.1, and cases 21 to 27 from
 the bench's extension to the interface's limits after release 1.1 (run
-v01). Every case has a fix in the specification, or in an ECO, and a test
-or run that covers it.
+v01). Cases 28 to 34 come from the review of the plan for release 1.3
+(power recovery, clock and ECO files). Every case has a fix in the
+specification, or in an ECO, and a test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -214,11 +215,10 @@ or run that covers it.
        ``ORDER_ERRORS`` still reads 1, and so does the first read after the
        release, though the core's counters are cleared.
      - moderate
-     - ECO of the top (eco/, the plan's RTL freeze): the synchronized core
-       reset in the APB domain clears the copies.
-     - bist_stuck run, which fails on release 1.1 (signoff/pending) and
-       passes on the patched RTL and on release 1.2's netlists (runs s07
-       and s08)
+     - The synchronized core reset in the APB domain clears the copies, as
+       an ECO of the top in release 1.2 and in the RTL from release 1.3.
+     - bist_stuck run, which fails on release 1.1 and passes on release
+       1.2's netlists (runs s07 and s08) and on release 1.3's RTL
    * - 24
      - No vector case had an odd union size, so the substitution's last
        group with one slot never ran.
@@ -257,4 +257,76 @@ or run that covers it.
        its last write than the phase table gives (the plan, Verification).
      - every bench run on the RTL and the netlists; the read count seen to
        fail on the mutant, the clock check on a gate held open (run v01)
-
+   * - 28
+     - A gate on a whole ``deal_stage`` or ``merge_stage``, opened by a
+       valid beat, stays closed after a core reset with no traffic: the
+       column reset chain never releases the partitions, ``ready`` and
+       ``idle`` stay low, and BIST start, done and fail never pass.
+     - serious
+     - A unit gate covers only the datapath. The stages gate their beat
+       registers alone, and the reset chain, ready, idle, configuration,
+       BIST bits and credits stay on the free clock (the plan, Clock
+       gates).
+     - the four-state check after reset; every bench run, whose traffic
+       follows a reset with none; the resets run (a core reset in
+       mid-traffic); the bist_every runs, which start BIST with no traffic;
+       on the RTL and both netlists
+   * - 29
+     - ``merge`` grants a partition its credits thousands of cycles before
+       its egress starts, and ``deal_ingress`` recomputes ``deal_ready`` on
+       ``union_done``, long after its last beat. A gate on the whole of
+       either unit loses the credits or the ready, and the stream stops.
+     - serious
+     - The ingress gates only its word shift, the egress only its read
+       data, ``merge_data`` and tags. Credits, ``busy``, ``cycles``,
+       ``waiting_union``, ``deal_ready`` and the buffer state stay
+       ungated.
+     - workload run, review run (``weight_ready`` toggled and held low),
+       union run with ``RBG_CYCLES_MAX`` exact
+   * - 30
+     - The union's pass runs beside another RBG's Gram, solve or mapping
+       (and for the first RBG in an idle partition). A gate that follows
+       the copy phase never lets it run, and the block stalls at the first
+       RBG.
+     - serious
+     - Every gate follows its unit's own start and done events. The
+       union's is open from ``load_end`` to ``union_done`` and while the
+       copy's reads are in flight.
+     - union run, with each RBG's first weight beat and
+       ``RBG_CYCLES_MAX`` exact, and the workload run
+   * - 31
+     - Spare cells serve no function, break full scan and force a new
+       outline and bump map on the integrator, and no step uses them.
+     - moderate
+     - No spare cells. A later change goes into free sites through each
+       block's ECO stage, and the outlines and the bump map stay release
+       1.2's while utilization at floorplan stays within its check.
+     - the floorplan check (54.0% at floorplan) and the sign-off tool's
+       die areas, equal to release 1.2's
+   * - 32
+     - The top's own cells draw 14.64 mW and the DFT streams through the
+       whole peak window, so a block aim made of eight 17.0 mW partitions
+       pins no saving at the top.
+     - minor
+     - The top's goal is set from its measured power, at or below
+       14.64 mW, and the block's from eight partitions and the top.
+     - power by unit at both levels, before (run w01) and after
+   * - 33
+     - ``srs_ingress`` pads an open RBG after a time-out while BIST waits,
+       with no beat at the port. A DFT gate opened by port beats drops the
+       padding beats, the RBG never completes, and BIST waits for good.
+     - minor
+     - The DFT's and the corner turn's gates follow ``srs_ingress``'s
+       emitted valid, padding beats included.
+     - malformed run (RBGs cut short and padded) and bist_traffic run (BIST
+       asked for in mid-carrier)
+   * - 34
+     - LDL and substitution share the solver's multiply-accumulate,
+       reciprocal, ``L`` store and vector store, so a gate for each leaves
+       the shared datapath ungated.
+     - minor
+     - One gate before the solver's datapath, open over LDL and
+       substitution.
+     - power by unit: the solver draws 3.55 mW of the partition's
+       12.03 mW in the peak window of release 1.2 (run w01) and 0.76 mW
+       with its gate (run p23)

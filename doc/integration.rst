@@ -228,9 +228,11 @@ Test
 
 ``test_mode`` and ``scan_en`` are static and must be 0 in functional use.
 
-For scan test, ``test_mode`` is 1. The reset ports then act on the
-flip-flops directly, bypassing the synchronizers, and every clock gate is
-open. There are 17 chains: 0 to 15 on ``clk`` and 16 on ``apb_pclk``, all
+For scan test, ``test_mode`` is 1 and every clock gate is open. The reset
+ports act through their synchronizers as in functional use: an asserted
+port clears its domain at once, and its release reaches the flip-flops two
+edges of the domain's clock later, so the tester releases a reset two
+shift or capture cycles before the pattern that needs it. There are 17 chains: 0 to 15 on ``clk`` and 16 on ``apb_pclk``, all
 shifted at 100 MHz with ``scan_en`` at 1. Chain k enters at ``scan_in[k]``
 and leaves at ``scan_out[k]``. Each ``clk`` chain holds 6,341 or 6,342
 flip-flops, 5,524 of them in one partition's chain, and chain 16 holds 271,

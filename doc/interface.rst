@@ -660,9 +660,9 @@ recovery time; otherwise each release comes one edge later.
 Partitions 2k and 2k + 1 sit in column k, and each column's reset register
 passes the core reset one cycle further east, beside the deal bus. The
 column registers are cleared by ``rst_n`` directly, as the synchronizers
-are. In scan
-test mode the synchronizers are bypassed and ``rst_n`` reaches the core
-domain directly.
+are. In scan test mode the synchronizers work as in functional use, so a
+reset port asserted in test mode clears its domain at once and the
+release reaches the registers two clock edges later.
 
 A transfer in the first cycle after a reset ends is handled as the table
 says: on the SRS port it waits for ``srs_ready``, on APB it waits for

@@ -429,8 +429,12 @@ Clocks and resets
 asynchronous to each other. ``rst_n`` and ``apb_presetn`` are asserted
 asynchronously and released through ``reset_sync`` in their own domain.
 Behind the synchronizer every flip-flop that scan reaches has a synchronous
-reset or none, since no ASAP7 scan flop has an asynchronous reset. In test
-mode ``reset_sync`` passes the reset port straight through. Clock gates
+reset or none, since no ASAP7 scan flop has an asynchronous reset. The
+synchronizer has no test bypass, so every synchronous reset comes from a
+register on its own clock and synthesis can put a gate before every
+register with a reset and a load enable. In test mode the port still
+clears the synchronizer asynchronously, so scan can assert each reset, and
+its release takes two clock edges. Clock gates
 (``clock_gate``, an ICG cell with its test enable on ``test_mode``) are open
 while their domain's synchronized reset is asserted. Each SRAM's clock is
 gated by its chip enable inside ``ram_256x64``.
@@ -1281,14 +1285,115 @@ Every clock gate is an ICG (``ICGx2_ASAP7_75t_L``) whose test enable is
 ``test_mode``, so all gates are open in test mode and the scanned registers
 behind them shift. A gate is also open while its domain's synchronized reset
 is asserted, so that flip-flops with a synchronous reset behind it are
-cleared. The RTL places gates through the ``clock_gate`` wrapper before each
-SRAM, gated by its chip enable, and before each of the solver's 44 store
-entries. Synthesis puts a gate before every other set of three or more
-register bits that share a load enable, in place of the enable's
-multiplexer, with up to 15 bits behind one gate. Its enable is the RTL's
-load condition, and a synchronous reset is part of that condition, so the
-gate is open in reset. Synthesis ties the new gates' test enables low, and
-the scan swap moves each of them to ``test_mode``.
+cleared. Gates come in three kinds:
+
+* a unit gate in the RTL (``clock_gate`` instance ``u_unit_gate``, enable
+  ``unit_clock_enable``) before the datapath registers of one unit, opened
+  by the unit's own work;
+* the RTL's gates before each SRAM (its chip enable), each bank of the
+  corner turn and each of the solver's 44 store entries;
+* a gate that synthesis puts before every other set of three or more
+  register bits that share a load enable, in place of the enable's
+  multiplexer. Its enable is the RTL's load condition, which holds the
+  synchronous reset, so the gate is open in reset. Synthesis ties its test
+  enable low, and the scan swap moves it to ``test_mode``.
+
+A unit gate covers only the unit's datapath: pipeline stages, multipliers,
+accumulators and data words. Control, handshake, credit, status and
+counter registers and the column reset chain stay on the free clock, since
+they must see events while the datapath is idle. Each enable is a
+flip-flop output or a short function of flip-flops, because the gate's
+clock pin sits earlier in the tree than the registers behind it. It is set
+by the unit's start event, a cycle before the first data is taken, and
+cleared once the last stage has written. The solver's and the mapping's
+gates are also closed while BIST runs. A register hangs behind at most two
+gates: a unit gate, and a store-entry or synthesis gate behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - gate
+     - open while
+     - why this kind
+   * - partition
+     - ``beam_union``
+     - RTL
+     - the union's pass runs (``load_end`` to ``union_done``), and the
+       copy runs until its last channel read has left the pipeline
+     - its beam powers, sums, slot values and copy words (1,635 flip-flops)
+       idle through most of an RBG
+   * - partition
+     - ``gram``
+     - RTL
+     - from ``gram_start`` until the diagonal shift is written
+     - the multiply and accumulate pipeline runs free outside the Gram phase
+   * - partition
+     - ``solver``
+     - RTL, one for LDL and substitution
+     - from ``ldl_start`` or ``substitution_start`` until either unit's last
+       write
+     - the multiply-accumulate, reciprocal, scaling multiplier and both
+       stores are shared by the two phases; the stores' entry gates stand
+       behind it
+   * - partition
+     - ``normalize``
+     - RTL
+     - from ``normalize_start`` until the last user's result
+     - its squaring and reciprocal square root pipeline works about 150
+       cycles an RBG
+   * - partition
+     - ``mapping`` and its lanes
+     - RTL
+     - from ``mapping_start`` until the last weight word, never in BIST
+     - the largest group after the solver
+   * - partition
+     - ``deal_ingress``
+     - load enable
+     - a beat is taken or words of it remain (the word shift only)
+     - the shift already loads under one enable, which synthesis gates
+   * - partition
+     - ``merge_egress``
+     - load enable
+     - a read is in flight or read data is valid (read data, ``merge_data``
+       and tags only)
+     - about 20 address and tag bits were ungated; the data words had an
+       enable already
+   * - top
+     - ``dft_row``, ``dft_column``
+     - RTL, in ``dft8``
+     - ``srs_ingress`` emits a beat, padding beats included, and for the
+       four cycles of the pipeline after it
+     - five stages without a load enable, 1,430 bits, behind one gate
+   * - top
+     - ``corner_turn``
+     - RTL, beside the two bank gates
+     - the column stage loads (206 bits)
+     - the bank gates already follow each bank's writes and reads, so a gate
+       before them would save nothing and put 1,536 flip-flops behind two
+   * - top
+     - each ``deal_stage``
+     - RTL
+     - its input holds a valid beat (the 209 beat bits only)
+     - one gate in place of about 14 from synthesis
+   * - top
+     - each ``merge_stage``
+     - RTL
+     - its input or either partition of its column holds a valid beat
+       (the 270 beat bits only)
+     - the stage held its beat through a select that synthesis did not
+       take as an enable
+
+A stage's beat registers hold their beat after it has passed, so the deal
+and merge stages' gates open on an input beat alone, not on a beat held in
+the stage. Assertions in each gated unit, which synthesis ignores, stop a
+simulation run when valid data reaches a stage behind a closed gate and
+when a gate is open with no work in the unit (after the unit's done event,
+or past the pipeline's drain). Four faults in the sign-off configurations
+plant a gate that closes a cycle early and one held open at each level
+(a Gram gate and a solver gate in the partition, the DFT gate at the top);
+each turns the passing bench into a failing one.
 
 .. list-table::
    :header-rows: 1
@@ -1296,26 +1401,45 @@ the scan swap moves each of them to ``test_mode``.
    * - level
      - flip-flops
      - behind a gate
+     - behind two gates
      - gates
-     - flip-flops per gate
-   * - partition
+     - loading on every cycle
+   * - partition, release 1.3
+     - 11,051
+     - 10,421 (94.3%)
+     - 4,896
+     - 407 (5 unit gates, 4 before SRAMs)
+     - 429
+   * - partition, releases 1.1 and 1.2
      - 11,046
      - 6,383 (57.8%)
-     - 400 (4 before SRAMs)
-     - 3 to 64
-   * - top, without the partitions
+     - none
+     - 400
+     - 4,401
+   * - top without the partitions, release 1.3
+     - 13,510
+     - 11,612 (86.0%)
+     - none
+     - 293 (10 unit gates)
+     - 1,794
+   * - top, releases 1.1 and 1.2
      - 13,510
      - 7,151 (52.9%)
+     - none
      - 305
-     - 3 to 1,536
+     - 5,734
 
-The counts are those of the final netlists of run s05, from
-``scripts/clock_gates.py``, which walks back from each flip-flop's clock
-pin through the clock buffers to its gate and writes every ungated register
-group with its kind. The top's largest gate is the corner turn's RTL gate
-before its bank of 1,536 flip-flops.
+The counts are those of the final netlists, from ``scripts/clock_gates.py``,
+which walks back from each flip-flop's clock pin through the clock buffers
+and gates, counts the gates on the way (and fails a netlist with a flip-flop
+behind more than two), and writes every ungated register group with its
+kind and the counts by unit.
 
-Three kinds of register stay ungated.
+Release 1.3's synchronizers have no test bypass (Clocks and resets), so a
+register's synchronous reset comes from a register on its own clock, and
+synthesis gates the registers with a reset and a load enable that it left
+ungated before: 521 of the 591 of release 1.2. The groups still ungated and
+their reasons:
 
 .. list-table::
    :header-rows: 1
@@ -1324,44 +1448,45 @@ Three kinds of register stay ungated.
      - partition
      - top
      - reason
-   * - loads on every cycle
-     - 4,401
-     - 5,734
-     - Pipeline stages that take new data on each cycle and have no load
-       enable in the RTL: the multipliers of the solver, the scaling and
-       the mapping, the beam powers of the union, the DFT stages, the deal
-       and merge stages, the pin registers and the synchronizers.
-   * - a load enable of its own
-     - 262
+   * - port registers
+     - 249
+     - 206
+     - The partition's port registers and the top's SRS port register load
+       on every cycle. A load enable would be the port's valid itself, which
+       no flip-flop of the block drives, and the input budget leaves no time
+       for a gate's setup at its early clock pin.
+   * - beat registers outside the table of unit gates
      - none
-     - Each bit loads under its own condition (masks, ready and valid flags,
-       state bits), or at most two bits share one, so a gate would drive one
-       or two flip-flops. A gate's clock pin loads the tree as much as about
-       five flip-flops' clock pins (2.27 against 0.49 fF), so it saves
-       nothing there.
-   * - an enable that synthesis does not take
+     - 471
+     - The SRS ingress's output register (258 bits with its configuration
+       copy) and the deal's bus register (213) take a beat or an empty
+       cycle on every cycle. Neither is in the plan's table of unit gates,
+       and both are the next candidates.
+   * - status, configuration and BIST paths of the deal and merge stages
      - none
-     - 625
-     - The RTL holds their value on some cycles, but synthesis puts no gate
-       before them and reports no set left ungated. 591 of them are every
-       top register that has both a synchronous reset and a load enable
-       (the APB registers, the configuration link, the BIST control, the
-       merge's counts and the status counters among them). Their reset
-       comes from a ``reset_sync``, which passes the reset port through in
-       test mode. Synthesis takes an enable into a gate only if every
-       source of the register's synchronous reset is timed to its own clock
-       with no timing exception, and the bypass brings in the reset ports,
-       whose only constraints are exceptions, and ``test_mode``, which is
-       timed on ``clk`` (run p22). The partition's registers of that kind,
-       whose reset is a port timed on ``clk``, are all gated. The other 34
-       are TAP registers with the asynchronous ``tap_trst_n``, of which 43
-       others are gated.
-
-No register is left ungated for timing. The idle units of the partition
-(Gram, LDL and substitution while the mapping runs) have no gate of their
-own, since their free-running pipeline stages load on every cycle; a gate
-for each unit, enabled while the unit runs, would need a change to the
-frozen RTL and is made in neither release 1.1 nor release 1.2.
+     - 783
+     - The stages pass configuration, BIST start, done and fail, status
+       and the partitions' cycle counts on every cycle, so that the column
+       reset chain and BIST work with no traffic (design review case 28).
+   * - counters, control, valid and tags
+     - 180
+     - 252
+     - The status counters (226 at the top), valid and ready flags, state
+       bits, credits and the tags that travel with the units' valids. They
+       must follow events while the datapath is idle.
+   * - TAP and synchronizers
+     - none
+     - 82
+     - The TAP's registers run on ``tap_tck`` with the asynchronous TRST
+       (74), and the synchronizers' own flip-flops (8) are not scanned.
+   * - a load enable of one or two bits
+     - 201
+     - 104
+     - Each bit or pair loads under its own condition, too few for a gate,
+       whose clock pin loads the tree as much as about five flip-flops'
+       clock pins (2.27 against 0.49 fF). 34 of the top's are TAP
+       registers, and the corner turn's ``fill_rows`` (16 bits under one
+       enable) is left ungated by synthesis for a reason not found.
 
 With the test enable held at 1, the flow's timer passes no clock edge
 through the gate and leaves its registers untimed in shift mode. Sign-off
