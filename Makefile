@@ -4,20 +4,6 @@ BUILD := build
 TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
 include tools/tools.mk
-
-# release 1.1's top with its ECO: the top's own checks, sign-off and hand-off read the ECO's layout
-ECO_BUILD := $(BUILD)/precoder_eco
-ECO_SIGNOFF := $(BUILD)/signoff/precoder_eco
-precoder_SIM_NETLIST := $(ECO_BUILD)/final.v
-precoder_SIM_RTL = $(precoder_eco_RTL)
-precoder_FINAL_DEF := $(ECO_BUILD)/final.def
-precoder_FINAL_NETLIST := $(ECO_BUILD)/final.v
-FLAT_TOP_NETLIST := $(ECO_BUILD)/final.v
-FLAT_TOP_SPEF := $(ECO_BUILD)/final.spef
-HANDOFF_TOP := $(ECO_BUILD)
-HANDOFF_TOP_SIGNOFF := $(ECO_SIGNOFF)
-IR_REPORT_TOP := $(ECO_SIGNOFF)
-
 include flow/precoder/precoder.mk
 include scripts/sim_checks.mk scripts/layout_checks.mk scripts/timing_checks.mk scripts/handoff_checks.mk scripts/ir_report.mk \
 	scripts/block_bist.mk
@@ -38,7 +24,7 @@ partition_SCAN_OUTPUTS := scan_out
 $(BUILD)/partition/synth/precoder_partition.v: SYNTH_MARGIN = 0.05
 partition_GOALS := partition-abstract
 # the views are written from the routed and extracted partition
-partition_ABSTRACT_STAGE := 8_final
+partition_ABSTRACT_STAGE := 9_final
 
 # synthesis, for any level
 # the RTL is copied beside the netlist, so that the equivalence check reads the text that was built
@@ -73,7 +59,7 @@ input_3_global_place = $(BUILD)/$(1)/2_scan_swap.odb
 input_4_scan_stitch = $(BUILD)/$(1)/3_global_place.odb
 input_5_detail_place = $(BUILD)/$(1)/4_scan_stitch.odb
 stage_script = $(or $(wildcard flow/$(1)/$(script_$(2)).tcl),flow/common/$(script_$(2)).tcl)
-flow_files = flow/common/procs.tcl $(filter-out flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl)) $(foreach mode,$($(1)_MODES),constraints/$(1)/$(mode).sdc) \
+flow_files = flow/common/procs.tcl $(wildcard flow/$(1)/*.tcl) $(foreach mode,$($(1)_MODES),constraints/$(1)/$(mode).sdc) \
 	$($(1)_LAYOUT_VIEWS) $($(1)_FLOW_INPUTS)
 run_stage = LEVEL=$(1) FLOW_BUILD=$(BUILD) $(TIME) -o $(2).time $(PNR_RUN) $(PNR_LOG) $(2).log $(3) > /dev/null
 
@@ -99,14 +85,17 @@ $(BUILD)/$(1)/abstract/$($(1)_TOP)_%.lib: $(BUILD)/$(1)/$(or $($(1)_ABSTRACT_STA
 endef
 
 # routing stages, for the levels that are routed
+# each level's clock stage builds its own tree and ends in the common checks and repair
 ROUTE_LEVELS += partition
-ROUTE_STAGES := 6_clock 7_route 8_final
+ROUTE_STAGES := 6_clock 7_route 8_eco 9_final
 script_6_clock := clock
 script_7_route := route
-script_8_final := final
+script_8_eco := eco
+script_9_final := final
 input_6_clock = $(BUILD)/$(1)/5_detail_place.odb
 input_7_route = $(BUILD)/$(1)/6_clock.odb
-input_8_final = $(BUILD)/$(1)/7_route.odb
+input_8_eco = $(BUILD)/$(1)/7_route.odb
+input_9_final = $(BUILD)/$(1)/8_eco.odb
 partition_LAYOUT_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(KIT_LEF)/fakeram_256x64.lef
 # the kit has no layout of the SRAM, which stays an empty cell in the stream
@@ -118,7 +107,7 @@ $(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rule,$(1),$(stage))))
 .PHONY: $(1)-route $(1)-final $(1)-picture
 $(1)-route: $(BUILD)/$(1)/7_route.odb
 $(1)-final: $(addprefix $(BUILD)/$(1)/final.,def v gds) $(1)-picture
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/8_final.odb ;
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/9_final.odb ;
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/common/merge_gds.py $($(1)_LAYOUT_GDS)
 	cd $$(@D) && $(TIME) -o final_gds.time klayout -zz -rd design=$($(1)_TOP) -rd def_file=final.def \
 		-rd lyt=$(KIT)/KLayout/asap7.lyt -rd lefs="$(abspath $($(1)_LAYOUT_LEFS))" -rd gds="$(abspath $($(1)_LAYOUT_GDS))" \
@@ -132,9 +121,6 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
-
-# the top's ECO, after the rules that it shares with the levels
-include flow/precoder/eco.mk
 
 # checks
 check-floorplan: $(BUILD)/partition/5_detail_place.def
@@ -173,15 +159,6 @@ $(1)-mutants:
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
-# the ECO's function checks read the patched RTL, and the partition's bench takes the patched top
-$(eval $(call signoff_rules,precoder_eco))
-partition-start partition-mutants precoder_eco-start precoder_eco-mutants signoff-partition: $(ECO_RTL_STAMP)
-
-# release 1.1's top, whose bench keeps a run that fails on its RTL (signoff/pending)
-.PHONY: precoder-bench
-precoder-bench:
-	$(call signoff_run,precoder,precoder.bench) --only lock,design,bench
-
 # a routed level: timing, clocks and the layout checks, ahead of the decks and power
 .PHONY: partition-routed precoder-routed
 partition-routed: $(BUILD)/partition/final.def $(BUILD)/partition/final.gds
@@ -191,10 +168,10 @@ precoder-routed: $(BUILD)/precoder/final.def $(BUILD)/precoder/final.gds
 
 # full sign-off: both levels to GDS, the sign-off tool at the partition and then at the top,
 # whose levels check reads the partition's run, and the project's own checks
-.PHONY: signoff signoff-partition signoff-precoder signoff-precoder_eco own-checks
+.PHONY: signoff signoff-partition signoff-precoder own-checks
 # the sign-off runs and the own checks all run to their end, so that one failure leaves every other verdict
 signoff:
-	$(MAKE) -k signoff-precoder_eco own-checks
+	$(MAKE) -k signoff-precoder own-checks
 # a run records its figures in runs/signoff.csv; RELEASE=1 instead holds both levels to the release
 # bars, which compare the figures with that committed record
 SIGNOFF_FULL = $(if $(RELEASE),--release,--record)
@@ -206,10 +183,7 @@ signoff-partition: partition-final partition-abstract
 	$(call signoff_run,partition,partition,$(PARTITION_SIGNOFF_JOBS)) $(SIGNOFF_FULL)
 signoff-precoder: signoff-partition precoder-final
 	$(call signoff_run,precoder,precoder,$(PRECODER_SIGNOFF_JOBS)) $(SIGNOFF_FULL)
-# the top that is signed off: release 1.1's, built as above, with its ECO
-signoff-precoder_eco: signoff-partition precoder-eco
-	$(call signoff_run,precoder_eco,precoder_eco,$(PRECODER_SIGNOFF_JOBS)) $(SIGNOFF_FULL)
-own-checks: partition-final precoder-eco
+own-checks: partition-final precoder-final
 	$(MAKE) -k partition-figures precoder-figures partition-clock-gates precoder-clock-gates \
 		partition-scan-flush precoder-scan-flush partition-four-state precoder-four-state flat-timing block-bist
 
@@ -218,9 +192,9 @@ own-checks: partition-final precoder-eco
 # check reads partition views written from the placed partition, since CI does not route
 CI_JOBS ?= 4
 CI_MUTANT_JOBS ?= 5
-CI_MUTANTS ?= partition-mutants precoder_eco-mutants
+CI_MUTANTS ?= partition-mutants precoder-mutants
 CI_STEPS := signoff-lock $(CI_MUTANTS) precoder-early partition-early partition-equiv precoder-equiv check-floorplan-placed \
-	partition-start precoder_eco-start precoder-bench
+	partition-start precoder-start
 
 .PHONY: check-floorplan-placed
 check-floorplan-placed: $(BUILD)/partition/4_scan_stitch.def

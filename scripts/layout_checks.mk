@@ -4,8 +4,8 @@ partition_FINAL_DEF ?= $(BUILD)/partition/final.def
 precoder_FINAL_DEF ?= $(BUILD)/precoder/final.def
 layout_figures = FLOW_BUILD=$(BUILD) python3 scripts/layout_figures.py --level $(1) --out $(LAYOUT_CHECKS)/$(1).txt
 
-# every partition stage that exists, then the final DEF, with 8_final.def left out because final.def is written with it
-partition_figure_defs = $(filter-out $(BUILD)/partition/8_final.def $(partition_FINAL_DEF),\
+# every partition stage that exists, then the final DEF, with 9_final.def left out because final.def is written with it
+partition_figure_defs = $(filter-out $(BUILD)/partition/9_final.def $(partition_FINAL_DEF),\
 	$(wildcard $(foreach stage,$(STAGES) $(ROUTE_STAGES),$(BUILD)/partition/$(stage).def))) $(partition_FINAL_DEF)
 
 # the DEFs are not prerequisites, so that a check never starts the flow, and a missing DEF fails the check instead

@@ -20,7 +20,7 @@ set ::clock_tree_built 1
 read_strict_sdc $abstract_sdc
 foreach port $test_controls { unset_case_analysis [get_ports $port] }
 set_propagated_clock [all_clocks]
-if {[file exists $build/final.spef] && $::env(STAGE) eq "8_final"} {
+if {[file exists $build/final.spef] && $::env(STAGE) eq "9_final"} {
     read_spef $build/final.spef
 } else {
     # a placed partition, as CI's early check of the top reads it, has no tree and estimated wires

@@ -55,7 +55,7 @@ say "flat timing of $design, mode $mode, corner $corner"
 
 # inputs
 set inputs [list $top_netlist $partition_netlist $partition_spef $sdc_dir/$mode.sdc \
-    $partition_reports/8_final_timing.txt $partition_reports/8_final_clock_tree.txt]
+    $partition_reports/9_final_timing.txt $partition_reports/9_final_clock_tree.txt]
 if {$top_tree} { lappend inputs $top_spef }
 foreach file $inputs {
     if {![file readable $file]} { stop "$file is missing" }
@@ -367,11 +367,11 @@ foreach partition $partitions {
 # the partition alone
 set alone_hold ""
 set alone_clock ""
-foreach line [split [read [set file [open $partition_reports/8_final_timing.txt]]] \n] {
+foreach line [split [read [set file [open $partition_reports/9_final_timing.txt]]] \n] {
     if {[lindex $line 0] eq $corner} { set alone_hold [lindex $line 3] }
 }
 close $file
-foreach line [split [read [set file [open $partition_reports/8_final_clock_tree.txt]]] \n] {
+foreach line [split [read [set file [open $partition_reports/9_final_clock_tree.txt]]] \n] {
     if {[lindex $line 0] eq $corner && [lindex $line 1] eq "flops"} { set alone_clock [lrange $line 3 6] }
 }
 close $file

@@ -272,9 +272,42 @@ proc clock_latencies {clock corner} {
     return $found
 }
 
+# clock gates between the clock's source and each sink pin, found forward through buffers, inverters and gates
+proc clock_gate_levels {clock} {
+    set levels {}
+    set queue {}
+    foreach source [get_property [get_clocks $clock] sources] {
+        lappend queue [get_nets -of_objects $source] 0
+    }
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net level]
+        set name [get_full_name $net]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                set next $level
+            } elseif {[string match ICG* $master]} {
+                set next [expr {$level + 1}]
+            } else {
+                dict set levels [get_full_name $pin] $level
+                continue
+            }
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                set load [get_nets -quiet -of_objects $output]
+                if {[llength $load]} { lappend queue $load $next }
+            }
+        }
+    }
+    return $levels
+}
+
 # count, least, mean and greatest latency of the flops, the SRAMs and the hardened blocks' clock pins
-# at one corner, clock gates left out
-proc clock_tree_figures {clock corner} {
+# at one corner, clock gates left out, and of the flops by the number of gates that their clock passes
+proc clock_tree_figures {clock corner {levels {}}} {
     set groups {flops {} srams {} blocks {}}
     dict for {name latency} [clock_latencies $clock $corner] {
         set cell [get_cells -of_objects [get_pins $name]]
@@ -284,6 +317,7 @@ proc clock_tree_figures {clock corner} {
             dict lappend groups blocks $latency
         } elseif {![string match ICG* [get_property $cell ref_name]]} {
             dict lappend groups flops $latency
+            if {[dict exists $levels $name]} { dict lappend groups "level [dict get $levels $name]" $latency }
         }
     }
     dict map {kind values} $groups {
@@ -294,14 +328,26 @@ proc clock_tree_figures {clock corner} {
 }
 
 proc report_clock_tree {file clock corners} {
+    set levels [clock_gate_levels $clock]
     set out [open $file w]
     puts $out [format "%-8s %-6s %6s %8s %8s %8s %8s" corner sinks count min mean max spread]
+    set by_level {}
     foreach corner $corners {
-        dict for {kind figures} [clock_tree_figures $clock $corner] {
+        set rows {}
+        dict for {kind figures} [clock_tree_figures $clock $corner $levels] {
             lassign $figures count low mean high
-            puts $out [format "%-8s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $corner $kind $count $low $mean $high [expr {$high - $low}]]
+            if {[string match "level *" $kind]} {
+                lappend rows [format "%-8s %6d %6d %8.1f %8.1f %8.1f %8.1f" $corner [lindex $kind 1] $count $low $mean $high [expr {$high - $low}]]
+            } else {
+                puts $out [format "%-8s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $corner $kind $count $low $mean $high [expr {$high - $low}]]
+            }
         }
+        lappend by_level {*}[lsort -index 1 -integer $rows]
     }
+    puts $out ""
+    puts $out "flops by the clock gates that their clock passes"
+    puts $out [format "%-8s %6s %6s %8s %8s %8s %8s" corner gates count min mean max spread]
+    puts $out [join $by_level \n]
     close $out
 }
 
@@ -314,4 +360,172 @@ proc report_corner_timing {file corners} {
             [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
     }
     close $out
+}
+
+# eco
+# setup and hold at each corner and the electrical violations, as lines of the change report
+proc eco_timing {} {
+    set lines [list [format "%-8s %12s %12s %12s %12s" corner "setup worst" "setup tns" "hold worst" "hold tns"]]
+    foreach corner $::timing_corners {
+        lappend lines [format "%-8s %12.1f %12.1f %12.1f %12.1f" $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+    lappend lines [format "violations: slew %d, capacitance %d, fanout %d" [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    return $lines
+}
+
+proc eco_violations {} {
+    set found {}
+    foreach corner $::timing_corners {
+        if {[worst_slack -max -scene $corner] < 0} { lappend found "setup $corner" }
+        if {[worst_slack -min -scene $corner] < 0} { lappend found "hold $corner" }
+    }
+    foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+            fanout [sta::max_fanout_violation_count]] {
+        if {$count} { lappend found "$kind $count" }
+    }
+    return $found
+}
+
+# every placed cell but fill, with its master and place, and every routed net's wire
+proc layout_snapshot {} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set wires {}
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            dict set wires $name none
+        } else {
+            set box [$wire getBBox]
+            dict set wires $name [list [$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        dict set pins $name [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+    }
+    dict create cells $cells wires $wires pins $pins
+}
+
+# cells added, removed, resized and moved since a snapshot
+proc cell_changes {start} {
+    set changes {added {} removed {} resized {} moved {}}
+    set now [dict get [layout_snapshot] cells]
+    dict for {name cell} [dict get $start cells] {
+        if {![dict exists $now $name]} {
+            dict lappend changes removed $name
+            continue
+        }
+        lassign $cell master location orient
+        lassign [dict get $now $name] end_master end_location end_orient
+        if {$master ne $end_master} { dict lappend changes resized "$name ($master to $end_master)" }
+        if {$location ne $end_location || $orient ne $end_orient} { dict lappend changes moved $name }
+    }
+    dict for {name cell} $now {
+        if {![dict exists [dict get $start cells] $name]} { dict lappend changes added "$name ([lindex $cell 0])" }
+    }
+    return $changes
+}
+
+# new and resized cells are legalized into free sites, while every other cell is put back where it stood
+# and locked, since the repair may move cells along late paths
+proc legalize_changed {start} {
+    set cells [dict get $start cells]
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name]} continue
+        lassign [dict get $cells $name] master location orient
+        if {$master ne [[$inst getMaster] getName] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        lappend held $inst
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    check_placement
+}
+
+# the wires of every net whose pins changed, or that reaches a cell that changed, go, so that the router joins them again
+proc clear_changed_wires {start} {
+    set block [ord::get_db_block]
+    set cells [dict get $start cells]
+    set pins [dict get $start pins]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]} {
+            dict set nets $name $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    dict size $nets
+}
+
+proc write_eco_report {file before start {after {}}} {
+    set out [open $file w]
+    puts $out "before"
+    puts $out [join $before \n]
+    if {![llength $after]} {
+        puts $out "\nno violation to repair: nothing changed"
+        close $out
+        return
+    }
+    set changes [cell_changes $start]
+    set wires [dict get $start wires]
+    set rerouted {}
+    dict for {name shape} [dict get [layout_snapshot] wires] {
+        if {![dict exists $wires $name] || [dict get $wires $name] ne $shape} { lappend rerouted $name }
+    }
+    puts $out ""
+    foreach kind {added removed resized moved} {
+        set names [lsort [dict get $changes $kind]]
+        puts $out "cells $kind [llength $names]"
+        foreach name $names { puts $out "  $name" }
+        puts "eco: cells $kind [llength $names]"
+    }
+    puts $out "nets rerouted [llength $rerouted]"
+    foreach name [lsort $rerouted] { puts $out "  $name" }
+    puts "eco: nets rerouted [llength $rerouted]"
+    puts $out "\nafter"
+    puts $out [join $after \n]
+    close $out
+}
+
+# incremental route of what changed since the snapshot, then fill
+proc eco_route {start} {
+    set cleared [clear_changed_wires $start]
+    puts "eco: $cleared nets cleared for the router"
+    global_route -end_incremental -congestion_report_file $::build/reports/eco_congestion.rpt
+    lassign [split $::signal_layers -] bottom_layer top_layer
+    set drc_report $::build/reports/eco_drc.rpt
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    if {[file size $drc_report]} { fail "routing violations left after the ECO, listed in $drc_report" }
+    set antennas [check_antennas -report_file $::build/reports/eco_antennas.txt]
+    if {$antennas} { fail "$antennas nets break the antenna rules after the ECO's route" }
+    filler_placement $::fill_cells
+    global_connect
+    check_placement
+    check_macros
+    check_supplies
 }

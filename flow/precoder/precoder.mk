@@ -46,7 +46,7 @@ bumps:
 		--out flow/precoder/bumps.csv --sources signoff/precoder.sources.toml
 
 # the block's own views, from the routed and extracted top
-precoder_ABSTRACT_STAGE := 8_final
+precoder_ABSTRACT_STAGE := 9_final
 
 # hand-off to the chip: block GDS, abstracts and timing views of both levels, netlists, SPEF,
 # constraints by mode, the bump map and the top's IR report from its sign-off run
@@ -54,7 +54,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_TOP ?= $(BUILD)/precoder
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/precoder
 .PHONY: handoff
-handoff: $(if $(filter $(BUILD)/precoder,$(HANDOFF_TOP)),precoder-final precoder-abstract,precoder-eco) partition-abstract
+handoff: precoder-final precoder-abstract partition-abstract
 	test -d $(HANDOFF_TOP_SIGNOFF)/ir || { echo "handoff: no IR report, run make signoff first"; exit 1; }
 	test -d $(BUILD)/signoff/partition/parasitics || { echo "handoff: no partition parasitics, run make signoff first"; exit 1; }
 	rm -rf $(HANDOFF)

@@ -1,144 +1,0 @@
-include = ["signoff/precoder.limits.toml", "signoff/precoder.sources.toml"]
-name = "precoder_eco"
-design = "designs/precoder_eco.json"
-
-# the ECO of release 1.1's top: the patched RTL, resynthesized for the equivalence check, and the
-# routed database with only the changed logic added
-[files]
-synth = "build/precoder_eco/synth/precoder.v"
-def = "build/precoder_eco/final.def"
-gds = "build/precoder_eco/final.gds"
-
-# every cell of release 1.1 keeps its place, and the ports, pins, outline and clock tree stay
-[frozen]
-start = "build/precoder/final.def"
-keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/precoder/func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/precoder/bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/precoder/shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
-
-[[macro]]
-name = "precoder_partition"
-lef = "build/partition/abstract/precoder_partition.lef"
-gds = "build/partition/final.gds"
-lib = { slow = "build/partition/abstract/precoder_partition_SS.lib", typical = "build/partition/abstract/precoder_partition_TT.lib", fast = "build/partition/abstract/precoder_partition_FF.lib" }
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after placement"
-
-# test ports: a fifth of each clock's period outside, chain 16 on apb_pclk and the rest on clk
-[[timing.port]]
-name = ["scan_in[16]", "scan_out[16]"]
-modes = ["func", "bist"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["scan_in", "scan_out", "scan_en", "test_mode"]
-modes = ["func", "bist"]
-input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
-
-[[timing.port]]
-name = ["scan_in", "scan_out", "scan_en", "test_mode"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# the data ports keep their functional budgets while the chains shift
-[[timing.port]]
-name = ["srs_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = ["weight_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.68]
-output_ns = [0.0, 0.68]
-
-# the tester holds both resets released while the chains shift
-[[timing.port]]
-name = ["rst_n", "apb_presetn"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-
-# crossings
-# toggle handshakes and the BIST status, each through a two-flop sync_bit
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.request", "u_config_link.acknowledge", "u_tap_controller.mbist_request", "u_bist_control.state", "u_bist_control.fail"]
-reason = "configuration request and acknowledge toggles, the BIST request into the core, and the BIST state and fail flags into the TAP domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.hold_loading", "u_apb_regs.hold_floor", "u_apb_regs.hold_clear"]
-to = ["u_config_link.cfg_loading", "u_config_link.cfg_floor", "u_config_link.clear"]
-reason = "held by the APB side from the request toggle until the synchronized acknowledge returns; the core takes them on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_link.snap_*"]
-to = ["u_apb_regs.shadow_*"]
-reason = "the core's status snapshot, renewed only on a request and stable until the synchronized acknowledge, which enables the shadow registers"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_link_reset.stage1", "u_link_reset.stage2", "u_port_reset.stage1", "u_port_reset.stage2"]
-reason = "the core reset's synchronizers, in the clk and apb_pclk domains"
-
-[[crossing]]
-scheme = "reset"
-from = ["apb_presetn"]
-to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
-reason = "the APB reset's synchronizer"
-
-# the synchronizers and the column reset registers assert their output at once, through the flops' clear,
-# and release it on a clock edge; the domains' flops and the partitions take that reset synchronously, so
-# only its assertion arrives unclocked
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-reason = "assertion passes through the asynchronous clears of the synchronizers and of the column reset registers to the synchronous resets of their domains and of the partitions; it holds for at least two cycles of the domain's clock, and release is synchronized, since each column register's D still holds the cleared value when the port is released"
-
-[[crossing]]
-scheme = "other"
-from = ["tap_trst_n"]
-to = ["u_tap_controller.*"]
-reason = "IEEE 1149.1 TRST clears the TAP asynchronously; it is released with tap_tck low and TMS high, as the integration notes require, so no tck edge meets the release"
-
-# unread inputs
-[[allow]]
-what = "unread_input"
-names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register has a writable bit above 23, and writes to reserved bits change nothing"
-
-[power]
-# the peak window of the sustained run: all eight partitions mapping while the DFT streams
-workload = "test=workload"
-from_ns = "peak_start_ns"
-to_ns = "peak_end_ns"
-
-# clock gating took the peak window from 198.41 to 171.74 mW, of which the top's own cells draw
-# 14.64 mW and the partitions the rest (runs s04 and s05)
-[[goal]]
-figure = "power_mw"
-max = 171.8
