@@ -64,7 +64,7 @@ flow_files = flow/common/procs.tcl $(wildcard flow/$(1)/*.tcl) $(foreach mode,$(
 run_stage = LEVEL=$(1) FLOW_BUILD=$(BUILD) $(TIME) -o $(2).time $(PNR_RUN) $(PNR_LOG) $(2).log $(3) > /dev/null
 
 define stage_rule
-$(BUILD)/$(1)/$(2).odb: $(call input_$(2),$(1)) $(call stage_script,$(1),$(2)) $(call flow_files,$(1))
+$(BUILD)/$(1)/$(2).odb: $(call input_$(2),$(1)) $(call stage_script,$(1),$(2)) $(wildcard flow/common/$(script_$(2)).tcl) $(call flow_files,$(1))
 	mkdir -p $$(@D)
 	$$(call run_stage,$(1),$$(basename $$@),$(call stage_script,$(1),$(2)))
 $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb

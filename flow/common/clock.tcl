@@ -1,17 +1,13 @@
-source flow/common/procs.tcl
-flow_setup
-load_stage_corners 5_detail_place $timing_corners
-read_constraints $flow_mode
-
-# clock tree
-estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+
+# no flop may pass more than two clock gates, a unit's own and one that synthesis added behind it
+set clock [get_full_name [lindex [all_clocks] 0]]
+estimate_parasitics -placement
+set deepest [tcl::mathfunc::max 0 {*}[dict values [clock_gate_levels $clock]]]
+if {$deepest > $clock_gate_depth} { fail "a flop's clock passes $deepest clock gates, more than $clock_gate_depth" }
 
 # each SRAM's clock gate must hang on the register tree, so that its clock pin lands
 # within the skew limit of the flops
-set clock [get_full_name [lindex [all_clocks] 0]]
-estimate_parasitics -placement
 foreach corner $timing_corners {
     set figures [clock_tree_figures $clock $corner]
     lassign [dict get $figures flops] count low mean high

@@ -84,8 +84,11 @@ set setup_repair_margin 10
 # repair runs at all three corners together, since setup binds at SS and hold at FF
 set timing_corners {SS TT FF}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# each gated unit's own gate, placed at its registers before the tree is built
+set unit_gate_pattern *u_unit_gate*
 set clock_max_skew 60
 set clock_skew_limit 80
+set clock_gate_depth 2
 set clock_latency_limit 350
 set hold_repair_margin 10
 # the SRAMs' hold comes from a typical view alone, so their data pins are repaired against
