@@ -67,6 +67,7 @@ foreach column {0 1 2 3} {
     puts "clock: tap $column at x [format %.3f [expr {[lindex $columns $column] / double([$block getDbUnitsPerMicron])}]] um drives $blocks partitions and [expr {[llength [dict get $loads $column]] - $blocks}] spine sinks"
 }
 detailed_placement
+global_connect
 foreach inst $trunk {
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
