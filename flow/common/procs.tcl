@@ -389,7 +389,11 @@ proc eco_violations {} {
     return $found
 }
 
-# every placed cell but fill, with its master and place, and every routed net's wire
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+# every placed cell but fill, with its master and place, and every net's wire and pins
 proc layout_snapshot {} {
     set block [ord::get_db_block]
     set cells {}
@@ -409,7 +413,7 @@ proc layout_snapshot {} {
             set box [$wire getBBox]
             dict set wires $name [list [$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
-        dict set pins $name [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+        dict set pins $name [net_pins $net]
     }
     dict create cells $cells wires $wires pins $pins
 }
@@ -463,7 +467,7 @@ proc clear_changed_wires {start} {
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
-        if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]} {
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
             dict set nets $name $net
         }
     }
