@@ -90,7 +90,8 @@ set setup_repair_margin 10
 set timing_corners {SS TT FF}
 set block_masters [list $partition_master]
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-# the trunk of clk, placed by hand down the centre channel and along the spine to one tap for each column
+# the trunk of clk, placed by hand down the centre channel and along the spine to one tap for each column;
+# its seven buffers are SLVT, since in LVT they reached the taps 25 ps later at SS
 set trunk_clock clk
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 40
