@@ -5,7 +5,7 @@ TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
 include tools/tools.mk
 include flow/precoder/precoder.mk
-include scripts/sim_checks.mk scripts/layout_checks.mk scripts/timing_checks.mk scripts/handoff_checks.mk scripts/ir_report.mk \
+include scripts/sim_checks.mk scripts/layout_checks.mk scripts/timing_checks.mk scripts/handoff_checks.mk scripts/ir_report.mk scripts/power.mk \
 	scripts/block_bist.mk
 
 .PHONY: all ci ci-checks partition precoder partition-equiv check-floorplan signoff-lock

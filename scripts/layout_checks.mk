@@ -17,12 +17,14 @@ precoder-figures:
 	$(call layout_figures,precoder) --partition-def $(partition_FINAL_DEF) $(precoder_FINAL_DEF)
 
 # clock gates of the final netlists: each flip-flop's gate, and the ungated register groups with their kind.
-# the check fails if fewer than this share of the flip-flops that have a load enable are behind a gate
+# the check fails if fewer than this share of the flip-flops that have a load enable are behind a gate,
+# or if a flip-flop hangs behind more gates than the plan allows
 CLOCK_GATE_CHECKS := $(BUILD)/checks/clock_gates
 CLOCK_GATE_LEAST := 0.85
+CLOCK_GATE_LEVELS := 2
 .PHONY: partition-clock-gates precoder-clock-gates
 partition-clock-gates precoder-clock-gates: %-clock-gates:
 	mkdir -p $(CLOCK_GATE_CHECKS)
 	python3 scripts/clock_gates.py $(or $($*_FINAL_NETLIST),$(BUILD)/$*/final.v) --level $* --least-gated $(CLOCK_GATE_LEAST) \
-		--groups $(CLOCK_GATE_CHECKS)/$*_ungated.csv > $(CLOCK_GATE_CHECKS)/$*.txt; \
+		--most-levels $(CLOCK_GATE_LEVELS) --units $(CLOCK_GATE_CHECKS)/$*_units.csv --groups $(CLOCK_GATE_CHECKS)/$*_ungated.csv > $(CLOCK_GATE_CHECKS)/$*.txt; \
 		status=$$?; cat $(CLOCK_GATE_CHECKS)/$*.txt; exit $$status
