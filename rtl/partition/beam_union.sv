@@ -713,14 +713,12 @@ module beam_union (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && !unit_clock_enable && (reading || tag[0].valid || tag[5].valid || handing || candidate_valid
-                                        || pick_end || ch_ce || copy_reads || write_now || copy_done)) begin
-      $error("beam_union: stage loaded with its clock gate closed");
-    end
-    if (rst_n && unit_clock_enable && union_state == UNION_IDLE && !union_start && !copy_start && !copying
-        && !copy_reads) begin
-      $error("beam_union: clock gate open with no pass and no copy");
-    end
+    assert (!(rst_n && !unit_clock_enable && (reading || tag[0].valid || tag[5].valid || handing || candidate_valid
+                                          || pick_end || ch_ce || copy_reads || write_now || copy_done)))
+      else $error("beam_union: stage loaded with its clock gate closed");
+    assert (!(rst_n && unit_clock_enable && union_state == UNION_IDLE && !union_start && !copy_start && !copying
+          && !copy_reads))
+      else $error("beam_union: clock gate open with no pass and no copy");
   end
 
 endmodule

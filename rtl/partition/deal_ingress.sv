@@ -131,12 +131,10 @@ module deal_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && (take || words_left != 2'd0) && !unit_clock_enable) begin
-      $error("deal_ingress: beat in flight with the word shift disabled");
-    end
-    if (rst_n && unit_clock_enable && !take && words_left == 2'd0) begin
-      $error("deal_ingress: word shift enabled with no beat in flight");
-    end
+    assert (!(rst_n && (take || words_left != 2'd0) && !unit_clock_enable))
+      else $error("deal_ingress: beat in flight with the word shift disabled");
+    assert (!(rst_n && unit_clock_enable && !take && words_left == 2'd0))
+      else $error("deal_ingress: word shift enabled with no beat in flight");
   end
 
 endmodule

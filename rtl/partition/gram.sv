@@ -163,12 +163,10 @@ module gram (
   );
 
   always_ff @(posedge clk) begin
-    if (rst_n && !unit_clock_enable && (running || valid_1 || valid_2 || valid_3 || valid_4 || final_6)) begin
-      $error("gram: pipeline stage loaded with its clock gate closed");
-    end
-    if (rst_n && unit_clock_enable && done) begin
-      $error("gram: clock gate open after done");
-    end
+    assert (!(rst_n && !unit_clock_enable && (running || valid_1 || valid_2 || valid_3 || valid_4 || final_6)))
+      else $error("gram: pipeline stage loaded with its clock gate closed");
+    assert (!(rst_n && unit_clock_enable && done))
+      else $error("gram: clock gate open after done");
   end
 
   always_ff @(posedge unit_clk) begin

@@ -346,13 +346,11 @@ module mapping #(
   assign last_write = serial && serial_lane == 3'(LANES - 1) && last_pass;
 
   always_ff @(posedge clk) begin
-    if (rst_n && !unit_clock_enable && (running || tag[0].valid || tag[11].valid || tag[14].valid || lane_done[0]
-                                        || serial)) begin
-      $error("mapping: pipeline stage loaded with its clock gate closed");
-    end
-    if (rst_n && unit_clock_enable && done) begin
-      $error("mapping: clock gate open after done");
-    end
+    assert (!(rst_n && !unit_clock_enable && (running || tag[0].valid || tag[11].valid || tag[14].valid || lane_done[0]
+                                          || serial)))
+      else $error("mapping: pipeline stage loaded with its clock gate closed");
+    assert (!(rst_n && unit_clock_enable && done))
+      else $error("mapping: clock gate open after done");
   end
 
 endmodule

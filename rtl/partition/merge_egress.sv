@@ -144,12 +144,10 @@ module merge_egress (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && !unit_clock_enable && (reading || ram_ce || data_valid)) begin
-      $error("merge_egress: beat in flight with the beat registers disabled");
-    end
-    if (rst_n && unit_clock_enable && !reading && !ram_ce && !data_valid) begin
-      $error("merge_egress: beat registers enabled with no beat in flight");
-    end
+    assert (!(rst_n && !unit_clock_enable && (reading || ram_ce || data_valid)))
+      else $error("merge_egress: beat in flight with the beat registers disabled");
+    assert (!(rst_n && unit_clock_enable && !reading && !ram_ce && !data_valid))
+      else $error("merge_egress: beat registers enabled with no beat in flight");
   end
 
 endmodule

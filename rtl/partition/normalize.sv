@@ -142,13 +142,11 @@ module normalize (
   );
 
   always_ff @(posedge clk) begin
-    if (rst_n && !unit_clock_enable && (issue || valid_1 || valid_2 || valid_3 || valid_4 || power_valid
-                                        || result_valid)) begin
-      $error("normalize: pipeline stage loaded with its clock gate closed");
-    end
-    if (rst_n && unit_clock_enable && done) begin
-      $error("normalize: clock gate open after done");
-    end
+    assert (!(rst_n && !unit_clock_enable && (issue || valid_1 || valid_2 || valid_3 || valid_4 || power_valid
+                                          || result_valid)))
+      else $error("normalize: pipeline stage loaded with its clock gate closed");
+    assert (!(rst_n && unit_clock_enable && done))
+      else $error("normalize: clock gate open after done");
   end
 
   assign ram_we = 1'b0;

@@ -338,13 +338,11 @@ module solver (
   );
 
   always_ff @(posedge clk) begin
-    if (rst_n && !unit_clock_enable && (ldl_accumulate || sub_accumulate || lower_write || vector_write
-                                        || ldl_ram_ce || substitution_ram_ce)) begin
-      $error("solver: datapath stage loaded with its clock gate closed");
-    end
-    if (rst_n && unit_clock_enable && (ldl_done || substitution_done)) begin
-      $error("solver: clock gate open after done");
-    end
+    assert (!(rst_n && !unit_clock_enable && (ldl_accumulate || sub_accumulate || lower_write || vector_write
+                                          || ldl_ram_ce || substitution_ram_ce)))
+      else $error("solver: datapath stage loaded with its clock gate closed");
+    assert (!(rst_n && unit_clock_enable && (ldl_done || substitution_done)))
+      else $error("solver: clock gate open after done");
   end
 
 endmodule

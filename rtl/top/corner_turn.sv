@@ -143,12 +143,10 @@ module corner_turn (
 
   // gate checks
   always_ff @(posedge clk) begin
-    if (rst_n && read_now && !unit_clock_enable) begin
-      $error("%m: column read with the column stage's clock gate closed");
-    end
-    if (rst_n && unit_clock_enable && !read_now) begin
-      $error("%m: column stage's clock gate open with no column read");
-    end
+    assert (!(rst_n && read_now && !unit_clock_enable))
+      else $error("%m: column read with the column stage's clock gate closed");
+    assert (!(rst_n && unit_clock_enable && !read_now))
+      else $error("%m: column stage's clock gate open with no column read");
   end
 
 endmodule

@@ -97,12 +97,10 @@ module deal_stage #(
 
   // gate checks
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid && !unit_clock_enable) begin
-      $error("%m: beat arrived with the beat registers' clock gate closed");
-    end
-    if (rst_n && unit_clock_enable && !in_valid) begin
-      $error("%m: beat registers' clock gate open with no beat");
-    end
+    assert (!(rst_n && in_valid && !unit_clock_enable))
+      else $error("%m: beat arrived with the beat registers' clock gate closed");
+    assert (!(rst_n && unit_clock_enable && !in_valid))
+      else $error("%m: beat registers' clock gate open with no beat");
   end
 
   // partition state back to the west

@@ -108,12 +108,10 @@ module dft8 #(
 
   // gate checks
   always_ff @(posedge clk) begin
-    if (rst_n && !unit_clock_enable && (in_valid || valid_pipe[3:0] != 4'd0)) begin
-      $error("%m: a beat reached a stage behind the closed clock gate");
-    end
-    if (rst_n && unit_clock_enable && !in_valid && valid_pipe[3:0] == 4'd0) begin
-      $error("%m: clock gate open with no beat in the pipeline");
-    end
+    assert (!(rst_n && !unit_clock_enable && (in_valid || valid_pipe[3:0] != 4'd0)))
+      else $error("%m: a beat reached a stage behind the closed clock gate");
+    assert (!(rst_n && unit_clock_enable && !in_valid && valid_pipe[3:0] == 4'd0))
+      else $error("%m: clock gate open with no beat in the pipeline");
   end
 
   always_ff @(posedge stage_clk) begin

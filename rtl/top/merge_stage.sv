@@ -113,12 +113,10 @@ module merge_stage #(
 
   // gate checks
   always_ff @(posedge clk) begin
-    if (rst_n && beat_in && !unit_clock_enable) begin
-      $error("%m: beat arrived with the beat registers' clock gate closed");
-    end
-    if (rst_n && unit_clock_enable && !beat_in) begin
-      $error("%m: beat registers' clock gate open with no beat");
-    end
+    assert (!(rst_n && beat_in && !unit_clock_enable))
+      else $error("%m: beat arrived with the beat registers' clock gate closed");
+    assert (!(rst_n && unit_clock_enable && !beat_in))
+      else $error("%m: beat registers' clock gate open with no beat");
   end
 
   // partition status
