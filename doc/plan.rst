@@ -1633,9 +1633,12 @@ four-state check covers the idle state after reset with the inputs held at
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off tool's mutation check passes at both levels. These survivors
-were traced through the RTL, and no input that the specification allows
-makes them change a checked output. Four more, which changed only the
+The sign-off tool's mutation check passes at both levels. On release
+1.3's RTL it caught 26 of 30 mutants and 17 of 20 control mutants in the
+partition, and 29 of 30 and 20 of 20 at the top (release 1.2: 28 of 30,
+18 of 20, 29 of 30 and 20 of 20); the mutants are drawn afresh from each
+version of the RTL. These survivors were traced through the RTL, and no
+input that the specification allows makes them change a checked output. Four more, which changed only the
 schedule or an SRAM's enable (the union's idle wait, the substitution's
 pivot bypass, the LDL's look-ahead and channel RAM 0's enable outside a
 load), are caught by the exact schedule and the SRAM model's read count
@@ -1666,6 +1669,22 @@ load), are caught by the exact schedule and the SRAM model's read count
    * - ``corner_turn``
      - the bank's user and tag taken at row 1 instead of row 0
      - every row of a user carries the same tags, padding included
+   * - ``mapping``
+     - the silent flag of a zero-norm user held at 0 in the product stage
+     - as for the normalization's flag: the user's gain is 0, so its
+       weights are zero either way
+   * - ``mapping``
+     - a bit of the constant zero result of lanes 4 to 7 inverted
+     - with the default of four lanes those results are constants that
+       the serializer never selects
+   * - ``corner_turn``
+     - the reset term of the column stage's gate enable inverted, so the
+       gate stays open outside reset
+     - the registers behind the gate load only under their own select, so
+       no output changes; the RTL's assertion on an open gate stops the
+       simulator's run of the same change on every traffic run, but the
+       mutation check simulates the mutated netlist, which carries no
+       assertion
 
 Weaknesses known
 ~~~~~~~~~~~~~~~~
@@ -1719,11 +1738,17 @@ test enables from the scan swap, so the freeze of commit 3151352 stands.
 
 The bench's extension after release 1.1 found one fault (run v01, design
 review case 23): a core reset left the APB copies of ``STATUS`` and the
-counters at their values from before it. The fix is an ECO of the top.
-``eco/apb_copies.patch`` clears every copy with the core reset synchronized
-to ``apb_pclk``, and make applies it to a copy of ``rtl/`` in
-``build/eco/rtl``, so ``rtl/`` and the scripts still rebuild release 1.1's
-databases. The ECO's sign-off configuration (``signoff/precoder_eco.toml``)
-reads the patched copy, and the partition's bench takes the patched top
-around the partition. Release 1.2 (commit 50b1935, run s08) is release
-1.1's layout with that ECO; it changes nothing else in the design.
+counters at their values from before it. Release 1.2 (commit 50b1935, run
+s08) fixed it as an ECO of the top: a patch in ``eco/`` that make applied
+to a copy of ``rtl/``, and a scripted stage that added 155 cells to
+release 1.1's routed top, signed off under a configuration of its own with
+a frozen start. That commit still builds release 1.2.
+
+Release 1.3 is a new RTL version, made for power, and a new layout at both
+levels. It folds the APB copies' fix into ``rtl/top/apb_regs.sv``, so
+``eco/`` is empty and make no longer builds release 1.2's ECO. It adds the
+unit gates and their assertions (Clock gates) and takes the test bypass out
+of the reset synchronizers (Clocks and resets). The bench, its vectors and
+the SRAM model are those of release 1.2, unchanged. The next change after
+release 1.3 is either a new RTL version with a full sign-off, or a patch in
+``eco/`` with its ECO through the block's ECO stage.

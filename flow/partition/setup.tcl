@@ -90,7 +90,9 @@ set clock_max_skew 60
 set clock_skew_limit 80
 set clock_gate_depth 2
 set clock_latency_limit 350
-set hold_repair_margin 10
+# hold is repaired 3 ps past the 10 ps used before, since extraction took 1.6 ps off the worst
+# path behind the union's gate (run p24), below release 1.1's margin
+set hold_repair_margin 13
 # the SRAMs' hold comes from a typical view alone, so their data pins are repaired against
 # twice the constraints' 10 ps of hold uncertainty
 set sram_hold_uncertainty 20
