@@ -80,24 +80,33 @@ figures of the block.
 
    * - figure
      - limit
-     - measured
+     - release 1.2 (run s05)
+     - release 1.3 layout (runs p24 and t13, not yet signed off)
    * - insertion delay, ``clk`` pin to any flip-flop
      - 590 ps
      - 446 ps at SS, 332 ps at TT, 267 ps at FF
+     - 417 ps at SS, 318 ps at TT, 266 ps at FF
    * - skew across the block
      - 100 ps
      - 55 ps at SS, 42 ps at TT, 35 ps at FF
+     - 34 ps at SS, 27 ps at TT, 28 ps at FF
    * - spine flip-flops' insertion
      - 
      - 411 to 446 ps at SS
+     - 390 to 417 ps at SS
    * - insertion, ``apb_pclk`` and ``tap_tck`` pins to their flip-flops
      - 
      - 156 to 160 ps and 190 to 200 ps at SS
+     - 150 to 155 ps and 170 to 173 ps at SS
 
 The figures come from the flat timing of both levels' final netlists and
-parasitics in every mode (run s05). The clock gates of release 1.1 add a
-stage before most flip-flops, which widened the skew across the block from
-28 ps at SS in release 1.0.
+parasitics in every mode. In release 1.3 the ``clk`` tree of the top is an
+H-shaped trunk placed by the block's own clock stage: from the pin on the
+north edge down the centre channel to the middle of the spine, split east
+and west, and one tap for each partition column, which drives the column's
+two partition clock pins and its spine registers. The eight partition pins
+are reached within 2 ps of each other at SS. Inside a partition the unit
+gates put a second gate level before 4,896 of its 11,051 flip-flops.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The chip's registers on these paths

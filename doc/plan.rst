@@ -1052,73 +1052,77 @@ Clock insertion
      - 100 ps
      - 100 ps
 
-The top's trunk runs from the ``clk`` pin on the north edge down the middle
-channel to the centre of the spine, then as an H-tree along the spine to
-the eight partition pins, about 320 um in all. The top's own registers are
-balanced to the partitions' flip-flops, about 200 + 300 = 500 ps from the
-block's pin. The partition flip-flops then span 60 + 20 = 80 ps, and the
-top's registers may lie 10 ps beyond either end of that span.
+Each block builds its own tree in its clock stage (``flow/partition/clock.tcl``
+and ``flow/precoder/clock.tcl``), which fixes the points that the data flow
+sets and lets the tree builder balance the rest behind them. The common
+stage then checks the latency, the SRAMs' clock pins and the number of
+gates before any flip-flop (two at most), repairs timing and writes the
+reports.
+
+The top's trunk is placed by query before the tree is built. The ``clk``
+pin stands on the north edge over the centre channel, which the stage
+checks. Seven buffers (``BUFx12f``, SLVT) stand on the middle row of the
+spine: the root directly below the pin at x = 298 um, a split midway
+between each pair of columns (x = 149 and 448 um), and a tap at the centre
+of each column (x = 74, 224, 373 and 523 um). Every load of ``clk`` goes to
+the tap of its column, so that each tap drives its column's two partition
+clock pins and that column's spine registers. The trunk is an H: each tap
+is reached through the same cells and the same wire length. The trunk is
+kept as placed, and the tree builder balances each tap's sinks behind it,
+the partitions' pins by the insertion that their routed timing views give.
+The top's own registers are thus balanced to the partitions' flip-flops,
+about 200 + 220 = 420 ps from the block's pin.
+
+In the partition, every unit gate (Clock gates) is placed at the centre of
+the registers behind it, through any gate of the second level, and kept
+there; the tree builder then balances from the clock pin to the unit gates
+and behind them. The SRAM clock pins are hung on the register tree, not on
+a separate macro tree. A unit gate's enable is timed to the gate's own
+clock pin, which the tree reaches earlier than the registers: the solver's
+gate enable needed repair after the tree was built (run p24).
 
 The top is balanced against the routed partition's views, one corner to a
-session. A view taken after clock tree synthesis has read about 40 ps off
-the routed block's latency. The SRAM clock pins are hung on the register
-tree, not on a separate macro tree. Clock pin slew at the typical corner is
-at most 60 ps.
-
-The routed partition (run p17) has an insertion delay at its flops of
-186 ps at SS (175 to 202 ps), 137 ps at TT and 109 ps at FF, with 27, 22
-and 19 ps of skew, and its SRAMs' gated clocks arrive within the flops'
-span. That is under the 300 ps planned, and the top's tree makes up the
-difference.
-
-The top's tree is built by the tree builder from the partition's routed
-views, whose clock pin carries the partition tree's own delay as a clock
-tree path (155 to 187 ps at SS). The builder balances the spine's flops
-against the partitions' flops through that delay, and the tree takes the
-planned shape by itself. The ``clk`` pin sits over the centre channel, the
-root buffer stands in the middle of the spine directly below it, and the
-next levels split west and east (x = 277 and 355 um, then 189 and 447 um)
-before the leaves. No tap for each column is placed by hand. The tree has
-353 buffers and reaches the partition pins at 220 to 232 ps and the spine's
-flops at 409 to 426 ps at SS (run t09; the final layout of t11 differs by a
-few ps).
+session. Clock pin slew at the typical corner is at most 60 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, flat routed design (run s05)
+   * - figure, flat routed design (run p24 and t13, SS)
      - limit
-     - SS
-     - TT
-     - FF
+     - release 1.3
+     - release 1.1 and 1.2 (run s05)
    * - ``clk`` pin to any flip-flop
      - 590 ps
+     - 417.1 ps
      - 446.4 ps
-     - 331.5 ps
-     - 266.9 ps
    * - partition ``clk`` pin to its flip-flops, worst partition
      - 350 ps
+     - 218.4 ps
      - 209.2 ps
-     - 156.3 ps
-     - 126.3 ps
    * - skew within a partition, worst partition
      - 80 ps
+     - 30.6 ps
      - 19.5 ps
-     - 14.2 ps
-     - 11.8 ps
    * - skew across the hierarchy
      - 100 ps
+     - 33.8 ps
      - 55.3 ps
-     - 41.8 ps
-     - 35.0 ps
+   * - spread of the eight partition pin arrivals, from the top's flow
+     - 
+     - 2.1 ps
+     - 22 ps
 
-The figures are the same in the three modes, since the modes change no
-clock path. On release 1.0's layout (run s03) they were 439.1, 204.3, 22.1
-and 27.6 ps at SS. The clock gates of release 1.1 put a stage before most
-flip-flops. The top's tree builder then balanced the eight partition pins
-within 22 ps at SS, against 6.5 ps before, and the spine's flip-flops within
-35.5 ps (411 to 446 ps), so the skew across the hierarchy doubled, and
-stays inside its limit. The partition's own skew fell by 3 ps.
+At TT and FF the flat figures of release 1.3 are 317.8 and 265.6 ps to any
+flip-flop, 163.9 and 134.4 ps from a partition's pin, 23.2 and 21.4 ps of
+skew within a partition and 26.6 and 27.8 ps across the hierarchy. The
+figures are the same in the three modes, since the modes change no clock
+path. The unit gates put a second gate before 4,896 of the partition's
+flip-flops. Its flip-flops then span 207 to 234 ps at SS (27.6 ps) against
+19.5 ps before, and its insertion grew by 9 ps, inside the 20 to 30 ps that
+the plan allowed for a unit gate. The trunk reaches the eight partition
+pins within 2.1 ps at SS, against 22 ps from the tree builder alone, and
+the top's flip-flops lie within the partitions' span, so the skew across
+the hierarchy fell from 55.3 to 33.8 ps.
 
 Power
 -----
