@@ -63,10 +63,11 @@ to_ns = "peak_end_ns"
 # 7.5 mW in run p16, shared out over the four instances
 macro_mw.fakeram_256x64 = 0.89
 
-# clock gating took the peak window from 22.53 to 19.64 mW (runs s04 and s05)
+# clock gating took the peak window from 22.53 to 19.64 mW (runs s04 and s05), and the unit gates
+# of release 1.3 to 13.88 mW (run p24)
 [[goal]]
 figure = "power_mw"
-max = 19.7
+max = 13.9
 
 # unit clock gates: one closing a cycle early and one held open
 [[fault]]
