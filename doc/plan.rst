@@ -1686,9 +1686,18 @@ load), are caught by the exact schedule and the SRAM model's read count
        gate stays open outside reset
      - the registers behind the gate load only under their own select, so
        no output changes; the RTL's assertion on an open gate stops the
-       simulator's run of the same change on every traffic run, but the
+       simulator's workload run of the same change (checked by hand), but the
        mutation check simulates the mutated netlist, which carries no
        assertion
+   * - ``substitution``
+     - the condition that sets ``busy`` inverted, so the solver's gate
+       stays open after the substitution
+     - ``busy`` only opens the solver's gate, and the registers behind it
+       ran on the free clock in release 1.2 with the same outputs, so
+       cycles of an open gate change no output; the
+       solver's assertion on a gate open after its done event stops the
+       simulator's workload run of the same change (checked by hand), and
+       the mutated netlist carries no assertion
 
 Weaknesses known
 ~~~~~~~~~~~~~~~~

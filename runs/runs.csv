@@ -79,3 +79,9 @@ s08,partition,the same run's partition: SIGNOFF PASS with the power goal and rec
 h07,precoder,make handoff on the s08 build (the ECO's views): LEF liberty GDS and stand-alone SDC read-backs met (1010 s),,,,,,
 c16,both,ci from a clean clone of commit 7351609: passed in 936 s (release 1.1's bench row listed open in signoff/pending as expected),,,,,,
 w01,both,power by unit and by phase window on release 1.2's layouts rebuilt from commit 4d7eb62: partition 19.64 mW (idle units 5.40 mW of 12.03 mW in cells); top's own cells 14.64 mW; block 142.4 to 149.7 mW in the copy Gram LDL and substitution windows against 175.8 mW in the mapping window (no layout),,,,,,
+p23,partition,RTL 1.3 (unit gates) laid out with release 1.2's flow: routed; slack electrical clocks and power passed; power 13.84 mW in the peak window; flow hold 8.4 ps at FF after the new flow (no record),0.051,0.000,0.009,,,19538
+t12,precoder,RTL 1.3 top laid out with release 1.2's flow on p23's partition: slack and clocks passed; electrical FAIL (20 test-enable pins over the slew limit at SS); own cells 12.33 mW,0.180,0.000,0.013,,,198182
+v02,both,RTL 1.3 function checks: bench design coverage mutants and the four unit-gate faults passed at both levels (mutants 26/30 17/20 and 29/30 20/20); a first mutation run stopped on the RTL reader's refusal of bare error tasks (no layout),,,,,,
+p24,partition,RTL 1.3 with release 1.3's flow (unit gates placed at their registers; ECO stage; hold margin 13 ps): slack electrical clocks and power passed; 13.88 mW; own checks passed,0.050,0.000,0.011,,,19538
+t13,precoder,RTL 1.3 top with its own clock trunk and ECO stage on p24's partition: slack electrical and clocks passed; flat +43.0/+11.0 ps; block BIST scan flush four-state passed,0.161,0.000,0.014,,,198182
+c17,both,ci from a clean clone of commit 0c9bb02 (RTL 1.3 and each block's clock and ECO stages): passed in 728 s,,,,,,

@@ -138,8 +138,9 @@ workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
-# clock gating took the peak window from 198.41 to 171.74 mW, of which the top's own cells draw
-# 14.64 mW and the partitions the rest (runs s04 and s05)
+# clock gating took the peak window from 198.41 to 171.74 mW (runs s04 and s05), and the unit gates
+# of release 1.3 to 123.4 mW, of which the top's own cells draw 12.39 mW and eight partitions of
+# 13.88 mW the rest (runs p24 and t13)
 [[goal]]
 figure = "power_mw"
-max = 171.8
+max = 123.5
