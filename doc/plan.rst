@@ -1191,10 +1191,17 @@ The clock gates of release 1.1 took the partition's power in the window
 from 22.5 to 19.6 mW and the block's from 198.4 to 171.7 mW (runs s04 and
 s05). The partition's flip-flops draw 6.4 mW instead of 9.7 mW, and its
 clock buffers 3.7 mW instead of 3.4 mW, since the gates add buffers of
-their own. Each level's sign-off configuration holds its power to a goal
-at that figure (19.7 and 171.8 mW), so that a later change cannot lose the
-saving unseen; the release runs s06 and s08 (releases 1.1 and 1.2) held
-both goals.
+their own. The release runs s06 and s08 (releases 1.1 and 1.2) held
+goals of 19.7 and 171.8 mW.
+
+The unit gates of release 1.3 take a partition to 13.88 mW in the window
+(its cells from 12.03 to 6.24 mW) and the top's own cells from 14.64 to
+12.39 mW, so the block draws 123.4 mW (runs w01 and w02, which give the
+power of every unit before and after). Each level's sign-off configuration
+now holds its power to a goal at that figure (13.9 and 123.5 mW), so that a
+later change cannot lose the saving unseen. The drops in the table above
+are release 1.2's; release 1.3 draws less in the same grid, and its IR
+analysis is made in its first full sign-off run.
 
 SRAM power
 ~~~~~~~~~~
