@@ -85,3 +85,5 @@ v02,both,RTL 1.3 function checks: bench design coverage mutants and the four uni
 p24,partition,RTL 1.3 with release 1.3's flow (unit gates placed at their registers; ECO stage; hold margin 13 ps): slack electrical clocks and power passed; 13.88 mW; own checks passed,0.050,0.000,0.011,,,19538
 t13,precoder,RTL 1.3 top with its own clock trunk and ECO stage on p24's partition: slack electrical and clocks passed; flat +43.0/+11.0 ps; block BIST scan flush four-state passed,0.161,0.000,0.014,,,198182
 c17,both,ci from a clean clone of commit 0c9bb02 (RTL 1.3 and each block's clock and ECO stages): passed in 728 s,,,,,,
+w02,both,power by unit and by phase window on release 1.3's layouts (p24 and t13): partition 13.88 mW (cells 6.24 mW); top's own cells 12.39 mW; block 123.4 mW; windows 93.9 to 103.2 mW against 130.0 mW in the mapping window (no layout),,,,,,
+c18,both,ci from a clean clone of commit f2fc7b8: passed in 697 s,,,,,,
