@@ -233,7 +233,7 @@ window, so the IR analysis stays in it. The sign-off figure for the peak,
 eight times the partition's 13.88 mW and the top's 12.39 mW, is 123.4 mW;
 the weighted sum reads 130.0 mW because partition 0's own mapping window
 holds no loading of the next RBG, as in run w01. Every phase of a
-partition fell by 4.5 to 8.1 mW, the most in Gram and normalization,
+partition fell by 4.0 to 8.1 mW, the most in normalization and Gram,
 where the other units now stand still. The top's cells draw 4.1 to
 4.3 mW in the windows without SRS beats, against 9.7 to 9.8 mW in
 release 1.2, since the DFT stages stop with the stream.

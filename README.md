@@ -198,8 +198,9 @@ equivalence check of that netlist against the RTL, the early sign-off check
 of the constraints at both levels (the top's on partition views written
 from the placed partition), and the floorplan check. It passed in 12.1
 minutes on 15 cores from a clean clone of commit 0c9bb02 (run c17, release
-1.3's RTL and flow), with the power runs of this layout sharing the
-machine.
+1.3's RTL and flow) and in 11.6 minutes from commit f2fc7b8 (run c18), with
+the power runs of this layout sharing the machine; the commits after it
+change documents and records only.
 
 The full sign-off runs outside CI, from a clean checkout:
 
