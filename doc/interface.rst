@@ -161,18 +161,19 @@ order is handled as follows.
      - the expected ``(user, row)`` and the RBG's ``srs_rbg``
      - accepted
    * - RBG open
-     - ``(0,0)``, out of place or with another ``srs_rbg``
+     - a ``(0,0)`` beat, out of place or with another ``srs_rbg``
      - counted; the open RBG is padded, then this beat opens the next RBG
    * - RBG open
-     - any other out-of-order beat
+     - any other beat out of order or with another ``srs_rbg``
      - counted and dropped; the open RBG is padded
 
 Padding completes the open RBG with beats of zero data and the expected tags,
 sets ``STATUS.padded`` and counts one in ``PADDED_RBGS``. A padded RBG is
 solved and sent like any other, and its weights equal the reference model's
-for the padded input. While a BIST request waits and an RBG is open, an RBG
-that receives no beat for 1,024 cycles is padded in the same way, so that
-BIST cannot wait for a source that has stopped.
+for the padded input. While a BIST request waits and an RBG is open, the RBG
+is padded in the same way 1,024 cycles after its last beat, counted also
+before the request, so an RBG idle that long is padded as soon as a request
+waits. BIST then cannot wait for a source that has stopped.
 
 An RBG that has been dealt is always completed, and no input sequence stalls
 the block for good or puts one RBG's data into another's weights.
@@ -202,8 +203,8 @@ changes nothing. Reserved bits read zero.
      - ``CTRL``
      - WO
      - 0
-     - bit 0 ``clear``: writing 1 clears ``STATUS`` and every counter; reads
-       zero
+     - bit 0 ``clear``: writing 1 clears the sticky flags of ``STATUS`` and
+       every counter, ``RBG_CYCLES_MAX`` included; reads zero
    * - ``0x008``
      - ``CFG_LOADING``
      - RW
@@ -311,7 +312,7 @@ the floor is neither replaced nor counted.
 Saturated values
 ~~~~~~~~~~~~~~~~
 
-Four values can reach the limit of their format. Each is then held at the
+Five values can reach the limit of their format. Each is then held at the
 nearest value that the format holds, and the solve goes on with it. No flag
 or counter reports a saturation.
 
@@ -323,14 +324,21 @@ or counter reports a saturation.
      - reached only by
    * - beam value of either DFT pass
      - -2,048 to 2,047
-     - a coherent input near full scale on a beam off the axes (odd ``kx``
-       or ``ky``)
+     - a coherent input near full scale, on a beam off the axes (odd ``kx``
+       or ``ky``), and by one LSB upwards on the other beams except
+       ``kx = 0`` in the row pass and ``ky = 0`` in the column pass
+   * - ``N`` of the LDL factorization (a column's sums before the division
+       by its pivot)
+     - 32 bits
+     - nearly dependent users with ``CFG_LOADING`` 0
    * - ``L`` of the LDL factorization
      - -128 to 128 - 2^-16
-     - nearly dependent users with ``F`` below 4
+     - nearly dependent users with ``F`` below 4, or ``CFG_LOADING`` 0 at
+       any ``F``
    * - ``Z``, ``Z'`` and ``Y`` of the substitution
      - 32 bits
-     - ``F`` near 1 with a pivot at the floor
+     - ``F`` near 1 with a pivot at the floor, or ``CFG_LOADING`` 0 at any
+       ``F``
    * - normalized beam weight ``Wn``
      - -32,768 to 32,767 (Q15)
      - a user whose weight lies almost wholly in one component of one slot
@@ -616,8 +624,8 @@ Each of the three domains can be reset alone.
        from the assertion through the third rising ``apb_pclk`` edge after
        the release, so no transfer completes meanwhile and the first one
        completes at the fourth edge. A configuration transfer in
-       flight completes with its old value. The reset values then reach the
-       core like any write.
+       flight completes with its old value. The reset values reach the core
+       as a write would whose access phase ends at the assertion.
    * - ``tap_trst_n``
      - Puts the TAP into Test-Logic-Reset at once, without a clock, loads
        ``IDCODE``, and ends any BIST request. The TAP leaves reset on the
@@ -723,13 +731,14 @@ each SRAM in ``[33:2]``: the flag of SRAM ``m`` of partition ``p`` is bit
      - done
      - every engine has finished; the fail flags are final
 
-Loading MBIST by Update-IR starts a session. The session lasts while the
+Loading MBIST by Update-IR starts a session. Loading MBIST again during a
+session changes nothing. The session lasts while the
 instruction register holds MBIST. Loading any other instruction, or a TAP
 reset, ends it: the engines stop, the SRAMs return to the functional path,
 and the deal resumes. The SRAM contents are then undefined, and no RBG is in
 flight at that moment. While a session waits or runs, ``srs_ready`` is low.
 While it waits, an RBG that has been opened keeps accepting beats until it
-has 64, or is padded after 1,024 idle cycles.
+has 64, or is padded 1,024 cycles after its last beat, as Broken RBGs gives.
 
 Capture-DR loads the state and the fail flags together. The done state and
 the fail flags are taken into the TAP domain only after the synchronized
@@ -781,8 +790,9 @@ same way, except where the text below says otherwise.
        functional path and the deal resumes with the configuration that the
        core still holds.
      - The TAP is in Test-Logic-Reset with ``IDCODE`` loaded. Loading MBIST
-       again starts a new session, whose first Capture-DR reads idle with
-       zero fail flags.
+       again starts a new session. A Capture-DR up to the third ``tap_tck``
+       edge after its Update-IR reads idle with zero fail flags, and a later
+       one reads the new session's state.
      - Unaffected.
 
 With the block idle at the release of ``rst_n``, the session waits from
@@ -795,7 +805,9 @@ is done when ``rst_n`` is asserted also reads idle during the reset and runs
 March C- again after it.
 
 ``srs_ready`` stays low while the session lasts, however long it is done,
-and rises only after the TAP loads another instruction. The first transfer
+and rises only after the TAP loads another instruction. A session ended by
+another instruction lets ``srs_ready`` rise as the ``tap_trst_n`` row gives,
+counted from the ``tap_tck`` edge that leaves Update-IR. The first transfer
 on each port is made at the rising edge of the port's clock given below,
 counted from the release of the reset unless the table says otherwise. As in
 the reset table above, each figure holds for an edge that meets the setup

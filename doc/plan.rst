@@ -120,7 +120,8 @@ each in 40-bit saturating accumulation and stored as ``sat_32``:
 
 The zero-forcing beam weights are ``W[s][u] = conj(Y[u][s])``. With the
 smallest floor, ``|Y|`` can reach ``2^31``, so the saturation is reachable
-only for a matrix at the floor.
+for a matrix at the floor, and at any floor once ``L`` has saturated
+(Number ranges).
 
 Normalization
 ~~~~~~~~~~~~~
@@ -234,7 +235,8 @@ union is done. Processing then runs these phases in turn.
    * - mapping
      - ``mapping``
      - 2,048 scratch reads, 256 weight writes
-     - 8,192 / ``LANES``
+     - ``ceil(8,192 / LANES)`` cycles of rotations and the lanes' pipeline,
+       2,069 at four lanes
    * - egress
      - ``merge_egress``
      - 256 weight reads
@@ -535,7 +537,8 @@ against the 90,000 cycles (112.5 us) of the specification. The round before
 it has left over 2,000 cycles earlier, so the merge does not delay the last
 RBG.
 
-Mapping takes ``ceil(8,192 / LANES)`` cycles and sets the lane count. The
+Mapping takes ``ceil(8,192 / LANES)`` cycles of rotations and the lanes'
+pipeline, 2,069 at four lanes, and sets the lane count. The
 eighth RBG of a round waits ``7d`` behind the merge, given here with
 ``d = 8``, and the carrier is ``296 + 18 x processing + 266``.
 
@@ -663,8 +666,10 @@ is reachable only where the table says so. ``F`` is ``max(CFG_FLOOR, 1)``.
    * - beam value ``Y[kx][ky]``
      - ``sat_12``
      - up to 2,896 before the limit
-     - reachable for a coherent input near full scale whose beam falls off
-       the axes
+     - reachable for a coherent input near full scale, on a beam off the
+       axes (odd ``kx`` or ``ky``), and by one LSB upwards on the other
+       beams except ``kx = 0`` in the row pass and ``ky = 0`` in the column
+       pass
    * - beam power ``p_u(b)``
      - 24 bits
      - 2 x 2,048^2 = 2^23
@@ -687,12 +692,14 @@ is reachable only where the table says so. ``F`` is ``max(CFG_FLOOR, 1)``.
      - none
    * - ``N``, ``V``, ``D``
      - Q30, 32 bits
-     - below the diagonal of ``G'``
-     - none
+     - below the diagonal of ``G'`` while ``L`` keeps its bound
+     - reachable for ``N`` with ``CFG_LOADING`` 0 and nearly dependent
+       users, at any ``F`` (``V`` copies ``N``, and ``D`` is the real part
+       of its diagonal)
    * - ``L``
      - Q16, 24 bits
-     - ``2^8 / sqrt(F)``
-     - reachable only for ``F`` below 4
+     - ``2^8 / sqrt(F)`` while the rounding keeps the bound
+     - reachable for ``F`` below 4, and with ``CFG_LOADING`` 0 at any ``F``
    * - reciprocal ``r``
      - 18 bits
      - (2^16, 2^17]
@@ -700,7 +707,8 @@ is reachable only where the table says so. ``F`` is ``max(CFG_FLOOR, 1)``.
    * - ``Z``, ``Z'``, ``Y``
      - 40-bit sum, stored 32
      - about ``2^31 / F``
-     - reachable only with ``F`` near 1 and a pivot at the floor
+     - reachable with ``F`` near 1 and a pivot at the floor, and with
+       ``CFG_LOADING`` 0 at any ``F``
    * - ``y``
      - 17 bits
      - top bit at 15
@@ -731,16 +739,25 @@ is reachable only where the table says so. ``F`` is ``max(CFG_FLOOR, 1)``.
 
 The beam value is the mean of eight rotated samples, so it can reach
 ``2,048 x sqrt(2)`` in one component although every sample fits 12 bits.
+On the other beams, four samples of 2,047 and four of -2,048 that a rotation
+by a multiple of 90 degrees aligns sum to 16,380 x 2^16, which the rounding
+takes to 2,048, so ``sat_12`` holds outputs 2, 4 and 6 of the row pass at
+2,047, and the column pass follows the same sums.
 
 Since ``G[i][i]`` stays below 2^28, ``msb`` of the largest diagonal is at
 most 27 and ``n`` at least 2. The right shift that the arithmetic allows for
 a negative ``n`` never occurs. Every later Schur complement is bounded by
 its diagonal, which bounds ``N``, ``V`` and ``D``.
 
-``|N[i][j]|^2`` is at most ``D[j]`` times a diagonal below 2^30, and the
-pivot that divides it is at least ``f = F x 2^14``. Hence ``|L|`` is at most
-``sqrt(2^30 / f) = 2^8 / sqrt(F)``, which stays inside the 24-bit range of
-128 for ``F`` of 4 or more. The substitution divides ``H << shH``, below
+In exact arithmetic ``|N[i][j]|^2`` is at most ``D[j]`` times a diagonal
+below 2^30 (Cauchy-Schwarz), and the pivot that divides it is at least
+``f = F x 2^14``. Hence ``|L|`` is at most ``sqrt(2^30 / f) = 2^8 / sqrt(F)``,
+which stays inside the 24-bit range of 128 for ``F`` of 4 or more. The
+rounding of ``L`` can break that bound when ``CFG_LOADING`` is 0 and the
+users are nearly dependent (a chain in which each user is the one before
+plus a small part of a new beam). ``N`` and ``L`` then saturate at floors of
+4 and more too, and ``Z`` and ``Y`` with them. The design equals this
+arithmetic on such inputs. The substitution divides ``H << shH``, below
 2^15, by pivots of at least ``F x 2^-16``, so ``|Y|`` reaches about
 ``2^31 / F``, as Substitution notes.
 
