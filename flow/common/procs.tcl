@@ -68,7 +68,8 @@ proc read_strict_sdc {file} {
     if {$result} { fail "$file: $message" }
 }
 
-# the flow times with the test controls free, so that shift paths get hold repair too
+# The flow times with both test controls free at every level, so that their nets get buffer trees
+# and hold repair like any other net. Sign-off's modes hold them by case analysis.
 proc read_constraints {mode {free_test_controls 1}} {
     read_strict_sdc $::sdc_dir/$mode.sdc
     if {$free_test_controls} {

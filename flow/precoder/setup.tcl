@@ -74,9 +74,6 @@ set scan_balance 0.10
 set scan_outputs {scan_out*}
 
 # placement and repair
-# only the scan enable is left free in the flow: test mode passes the resets straight to apb_pready and
-# the TAP, so freeing it would add paths across the clocks that no mode has
-set test_controls {scan_en}
 set port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.60
 set max_fanout 24
