@@ -123,8 +123,13 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 
 # checks
-check-floorplan: $(BUILD)/partition/5_detail_place.def
-	python3 scripts/check_floorplan.py --level partition --def $<
+# both levels are judged before the target fails
+check-floorplan: $(BUILD)/partition/5_detail_place.def $(BUILD)/precoder/5_detail_place.def
+	status=0; \
+	FLOW_BUILD=$(BUILD) python3 scripts/check_floorplan.py --level partition --def $(BUILD)/partition/5_detail_place.def || status=1; \
+	FLOW_BUILD=$(BUILD) python3 scripts/check_floorplan.py --level precoder --def $(BUILD)/precoder/5_detail_place.def \
+		--netlist $(BUILD)/precoder/5_detail_place.v --netlist $(BUILD)/partition/5_detail_place.v || status=1; \
+	exit $$status
 
 # each level's stitched netlist against its synthesized one, and that against the RTL; the top's
 # partitions are compared at their pins
@@ -197,8 +202,12 @@ CI_STEPS := signoff-lock $(CI_MUTANTS) precoder-early partition-early partition-
 	partition-start precoder-start
 
 .PHONY: check-floorplan-placed
-check-floorplan-placed: $(BUILD)/partition/4_scan_stitch.def
-	python3 scripts/check_floorplan.py --level partition --def $<
+check-floorplan-placed: $(BUILD)/partition/4_scan_stitch.def $(BUILD)/precoder/4_scan_stitch.def
+	status=0; \
+	FLOW_BUILD=$(BUILD) python3 scripts/check_floorplan.py --level partition --def $(BUILD)/partition/4_scan_stitch.def || status=1; \
+	FLOW_BUILD=$(BUILD) python3 scripts/check_floorplan.py --level precoder --def $(BUILD)/precoder/4_scan_stitch.def \
+		--netlist $(BUILD)/precoder/4_scan_stitch.v --netlist $(BUILD)/partition/4_scan_stitch.v || status=1; \
+	exit $$status
 
 ci:
 	$(MAKE) -j$(CI_JOBS) ci-checks MUTANT_JOBS=$(CI_MUTANT_JOBS) partition_ABSTRACT_STAGE=5_detail_place
