@@ -958,13 +958,10 @@ Pin plan
      - 272
      - M4 at 0.096 um, about 26 um
    * - north, middle channel and above
-     - ``apb_*``, ``tap_*``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
-     - 92
+     - ``apb_*``, ``tap_*``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 126
      - M5 and M7
-   * - south, middle channel
-     - ``scan_in``, ``scan_out``
-     - 34
-     - M5
 
 The north pins reach the spine through the middle channel or on M7 over the
 north partitions, which do not use M7.
