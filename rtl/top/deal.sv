@@ -37,6 +37,8 @@ module deal (
   logic [1:0]  pending;
   logic        first_beat;
   logic        last_beat;
+  logic [3:0]  bist_settle;
+  logic        bist_recent;
 
   // configuration of each opened RBG, oldest first
   logic [39:0] cfg_queue [0:1];
@@ -70,8 +72,29 @@ module deal (
       end else if (last_beat && !open_pulse) begin
         pending <= pending - 2'd1;
       end
-      grant <= ready_seen[open_pointer] && merge_room && pending != 2'd2 && !open_pulse;
+      grant <= ready_seen[open_pointer] && merge_room && pending != 2'd2 && !open_pulse && !bist_recent;
     end
+  end
+
+  // The partitions lower deal_ready while their engines run, and the change reaches ready_seen 5 + 2c
+  // cycles after bist_start for column c. The grant is held low until then, so that srs_ready never
+  // takes a first beat on a ready that the engines have already withdrawn.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_settle <= 4'd0;
+    end else if (bus_bist_start) begin
+      bist_settle <= 4'd3 + 4'({open_pointer[2:1], 1'b0});
+    end else if (bist_settle != 4'd0) begin
+      bist_settle <= bist_settle - 4'd1;
+    end
+  end
+
+  assign bist_recent = bus_bist_start || bist_settle != 4'd0;
+
+  // grant check
+  always_ff @(posedge clk) begin
+    assert (!(rst_n && grant && !open_pulse && !ready_seen[open_pointer]))
+      else $error("%m: grant given while the partition in turn is not ready");
   end
 
   always_ff @(posedge clk) begin

@@ -40,12 +40,14 @@ module srs_ingress (
   logic [7:0]   port_rbg;
   logic [2:0]   port_row;
   logic [39:0]  port_cfg;
+  logic         port_granted;
   logic         beat_in;
   logic         hold_taken;
   logic         hold_load;
 
   // skid register
   logic         hold_valid;
+  logic         hold_granted;
   logic [191:0] hold_data;
   logic [2:0]   hold_user;
   logic [7:0]   hold_rbg;
@@ -91,9 +93,12 @@ module srs_ingress (
     if (!rst_n) begin
       port_taken <= 1'b0;
       hold_taken <= 1'b0;
+      port_granted <= 1'b0;
     end else begin
       port_taken <= ready_q;
       hold_taken <= ready_q;
+      // taken on the grant, not into an open RBG
+      port_granted <= ready_q && !rbg_open;
     end
   end
 
@@ -107,10 +112,15 @@ module srs_ingress (
   assign hold_first = hold_user == 3'd0 && hold_row == 3'd0;
   assign hold_match = {hold_user, hold_row} == expect_index && hold_rbg == open_rbg;
 
+  // A first beat that srs_ready took on the grant starts on that grant, because the grant and the BIST
+  // request can change before the beat reaches the skid register. A first beat that broke an open RBG
+  // waits for a grant of its own. Neither waits for BIST, which waits for the RBG instead.
   assign accept = step && hold_valid && !pad_active && rbg_open && hold_match;
-  assign start_rbg = step && hold_valid && !pad_active && !rbg_open && hold_first && grant && !bist_hold;
+  assign start_rbg = step && hold_valid && !pad_active && !rbg_open && hold_first && (hold_granted || grant);
   assign drop = step && hold_valid && !pad_active && (rbg_open ? !hold_match : !hold_first);
-  assign timeout = rbg_open && !pad_active && !hold_valid && bist_hold && idle_count == IDLE_LIMIT;
+
+  // the timeout waits while a beat may be on its way in, so that a beat taken at the limit joins its RBG
+  assign timeout = rbg_open && !pad_active && !hold_valid && !beat_in && !ready_q && bist_hold && idle_count == IDLE_LIMIT;
   assign pad_start = (drop && rbg_open) || timeout;
   assign pad_beat = step && pad_active;
   assign emit = accept || start_rbg || pad_beat;
@@ -124,8 +134,10 @@ module srs_ingress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
+      hold_granted <= 1'b0;
     end else if (beat_in) begin
       hold_valid <= 1'b1;
+      hold_granted <= port_granted;
     end else if (consume) begin
       hold_valid <= 1'b0;
     end
@@ -205,7 +217,8 @@ module srs_ingress (
     end
   end
 
-  assign busy = rbg_open || pad_active;
+  // a taken beat keeps BIST waiting until it has left the skid register
+  assign busy = rbg_open || pad_active || beat_in || hold_valid;
 
   // srs_ready pulses for one cycle and stays low for three after each beat.
   // One beat in four cycles matches the merge, so the partitions start 256
@@ -225,5 +238,13 @@ module srs_ingress (
   // The reset clears the port at once rather than at the next clock edge.
   // port_rst_n is a copy of the core reset with no other load.
   assign srs_ready = ready_q && port_rst_n;
+
+  // order checks
+  always_ff @(posedge clk) begin
+    assert (!(rst_n && step && hold_valid && hold_granted && hold_first && !start_rbg))
+      else $error("%m: a first beat taken on the grant was not started at its step");
+    assert (!(rst_n && pad_start && (beat_in || ready_q)))
+      else $error("%m: padding started with a beat on its way in");
+  end
 
 endmodule
