@@ -131,7 +131,8 @@ The block takes at most one SRS beat in any four consecutive cycles, the
 rate at which the weights leave. ``srs_ready`` is low for at least three
 cycles after each transferred beat.
 It also stays low while the deal waits for a partition with a free channel
-buffer, while the ingress pads a broken RBG, while BIST waits or runs, and
+buffer, while the ingress pads a broken RBG, while a BIST session runs or
+is done or waits (except for the beats that TAP and memory BIST gives), and
 while the core is in reset or waits for its configuration.
 
 Weight beats leave at most one in four cycles. With ``weight_ready`` held
@@ -173,7 +174,8 @@ solved and sent like any other, and its weights equal the reference model's
 for the padded input. While a BIST request waits and an RBG is open, the RBG
 is padded in the same way 1,024 cycles after its last beat, counted also
 before the request, so an RBG idle that long is padded as soon as a request
-waits. BIST then cannot wait for a source that has stopped.
+waits. When ``srs_ready`` is high in that cycle, the padding starts one
+cycle later, so a beat transferred then joins the RBG. BIST then cannot wait for a source that has stopped.
 
 An RBG that has been dealt is always completed, and no input sequence stalls
 the block for good or puts one RBG's data into another's weights.
@@ -736,9 +738,11 @@ session changes nothing. The session lasts while the
 instruction register holds MBIST. Loading any other instruction, or a TAP
 reset, ends it: the engines stop, the SRAMs return to the functional path,
 and the deal resumes. The SRAM contents are then undefined, and no RBG is in
-flight at that moment. While a session waits or runs, ``srs_ready`` is low.
-While it waits, an RBG that has been opened keeps accepting beats until it
-has 64, or is padded 1,024 cycles after its last beat, as Broken RBGs gives.
+flight at that moment. While a session runs or is done, ``srs_ready`` is
+low. While it waits, ``srs_ready`` takes no beat that would open an RBG, and
+an RBG that has been opened, or whose ``(0,0)`` beat has been taken, keeps
+accepting beats until it has 64, or is padded 1,024 cycles after its last
+beat, as Broken RBGs gives. BIST then starts once that RBG has left.
 
 Capture-DR loads the state and the fail flags together. The done state and
 the fail flags are taken into the TAP domain only after the synchronized
