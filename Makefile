@@ -5,8 +5,8 @@ TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
 include tools/tools.mk
 include flow/precoder/precoder.mk
-include scripts/sim_checks.mk scripts/layout_checks.mk scripts/timing_checks.mk scripts/handoff_checks.mk scripts/ir_report.mk scripts/power.mk \
-	scripts/block_bist.mk
+include scripts/sim_checks.mk scripts/port_cases.mk scripts/layout_checks.mk scripts/timing_checks.mk scripts/handoff_checks.mk scripts/ir_report.mk \
+	scripts/power.mk scripts/block_bist.mk
 
 .PHONY: all ci ci-checks partition precoder partition-equiv check-floorplan signoff-lock
 all: partition precoder
@@ -190,7 +190,7 @@ signoff-precoder: signoff-partition precoder-final
 	$(call signoff_run,precoder,precoder,$(PRECODER_SIGNOFF_JOBS)) $(SIGNOFF_FULL)
 own-checks: partition-final precoder-final
 	$(MAKE) -k partition-figures precoder-figures partition-clock-gates precoder-clock-gates \
-		partition-scan-flush precoder-scan-flush partition-four-state precoder-four-state flat-timing block-bist
+		partition-scan-flush precoder-scan-flush partition-four-state precoder-four-state precoder-port-cases flat-timing block-bist
 
 # continuous integration
 # the mutation runs are the longest steps, so they start first with more jobs each; the top's early
@@ -199,7 +199,7 @@ CI_JOBS ?= 4
 CI_MUTANT_JOBS ?= 5
 CI_MUTANTS ?= partition-mutants precoder-mutants
 CI_STEPS := signoff-lock $(CI_MUTANTS) precoder-early partition-early partition-equiv precoder-equiv check-floorplan-placed \
-	partition-start precoder-start
+	partition-start precoder-start precoder-port-cases
 
 .PHONY: check-floorplan-placed
 check-floorplan-placed: $(BUILD)/partition/4_scan_stitch.def $(BUILD)/precoder/4_scan_stitch.def
