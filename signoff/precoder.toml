@@ -83,13 +83,13 @@ reason = "configuration request and acknowledge toggles, the BIST request into t
 scheme = "qualified"
 from = ["u_apb_regs.hold_loading", "u_apb_regs.hold_floor", "u_apb_regs.hold_clear"]
 to = ["u_config_link.cfg_loading", "u_config_link.cfg_floor", "u_config_link.clear"]
-reason = "held by the APB side from the request toggle until the synchronized acknowledge returns; the core takes them on the synchronized request"
+reason = "The APB side loads them only with a request toggle, while no transfer is outstanding, and holds them until the synchronized acknowledge returns. The core takes them on the synchronized request and never while its reset is asserted. The link reset clears them only at an apb_pclk edge with no transfer outstanding. When a core reset meets a transfer, they keep their value through the reset's first apb_pclk edge and are cleared at the next, more than one apb_pclk period after the assertion, by which time rst_n has stopped the core's takes."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_link.snap_*"]
 to = ["u_apb_regs.shadow_*"]
-reason = "the core's status snapshot, renewed only on a request and stable until the synchronized acknowledge, which enables the shadow registers"
+reason = "The core's status snapshot is written only by a take of a new synchronized request, never while the core reset is asserted, and has no reset, so it holds its value through a core reset. The shadow registers load it on the synchronized acknowledge, which follows the take, and never while the link reset is asserted. The next take waits for the next request, which the APB side makes only after that load."
 
 [[crossing]]
 scheme = "reset"

@@ -153,7 +153,6 @@ module apb_regs (
     if (!apb_rst_n) begin
       cfg_loading <= LOADING_RESET;
       cfg_floor <= FLOOR_RESET;
-      clear_pending <= 1'b0;
     end else begin
       if (write && word == 10'd2) begin
         cfg_loading <= apb_pwdata[23:0];
@@ -161,17 +160,13 @@ module apb_regs (
       if (write && word == 10'd3) begin
         cfg_floor <= apb_pwdata[15:0];
       end
-      if (write && word == 10'd1 && apb_pwdata[0]) begin
-        clear_pending <= 1'b1;
-      end else if (start) begin
-        clear_pending <= 1'b0;
-      end
     end
   end
 
   // transfers to the core
   // These flip-flops follow the core reset only, so an APB reset never
-  // cuts a transfer short.
+  // cuts a transfer short and a clear that has been written still reaches
+  // the core.
   sync_bit u_acknowledge_sync (
     .clk(apb_pclk),
     .data_in(acknowledge),
@@ -179,7 +174,9 @@ module apb_regs (
   );
 
   assign start = !busy && settle == 3'd7 && pause == 3'd0;
-  assign finish = busy && acknowledge_sync == request;
+  // busy is still set at the first edge of a link reset, so finish is masked
+  // there to keep the shadows from loading in a core reset.
+  assign finish = link_rst_n && busy && acknowledge_sync == request;
 
   always_ff @(posedge apb_pclk) begin
     if (!link_rst_n) begin
@@ -187,9 +184,14 @@ module apb_regs (
       pause <= 3'd0;
       busy <= 1'b0;
       request <= 1'b0;
-      hold_loading <= LOADING_RESET;
-      hold_floor <= FLOOR_RESET;
-      hold_clear <= 1'b0;
+      clear_pending <= 1'b0;
+      // The core may still take an outstanding transfer at the first edge of
+      // a link reset, so the holding register is cleared a cycle later then.
+      if (!busy) begin
+        hold_loading <= LOADING_RESET;
+        hold_floor <= FLOOR_RESET;
+        hold_clear <= 1'b0;
+      end
     end else begin
       if (settle != 3'd7) begin
         settle <= settle + 3'd1;
@@ -207,6 +209,11 @@ module apb_regs (
         hold_clear <= clear_pending;
       end else if (finish) begin
         busy <= 1'b0;
+      end
+      if (write && word == 10'd1 && apb_pwdata[0]) begin
+        clear_pending <= 1'b1;
+      end else if (start) begin
+        clear_pending <= 1'b0;
       end
     end
   end
@@ -241,6 +248,12 @@ module apb_regs (
       shadow_rbg_cycles_max <= 16'd0;
       shadow_phase <= 24'd0;
     end
+  end
+
+  // copy check
+  always_ff @(posedge apb_pclk) begin
+    assert (!(apb_rst_n && finish && !link_rst_n))
+      else $error("%m: shadow registers loaded while the link reset is asserted");
   end
 
 endmodule

@@ -58,7 +58,9 @@ module config_link (
     end
   end
 
-  assign take = settle == 6'd63 && request_sync != acknowledge;
+  // Nothing is taken while the core reset is asserted, because the link
+  // reset clears the holding register during it.
+  assign take = rst_n && settle == 6'd63 && request_sync != acknowledge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,17 +97,11 @@ module config_link (
   end
 
   // snapshot, renewed with each request
+  // It has no reset, so a core reset never changes it while the APB side may
+  // copy it. The APB copies are cleared by the link reset instead, and the
+  // first copy after a reset comes from a take after the release.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      snap_status <= 9'd0;
-      snap_order_errors <= 16'd0;
-      snap_padded_rbgs <= 16'd0;
-      snap_pivot_clamps <= 16'd0;
-      snap_zero_norms <= 16'd0;
-      snap_rbgs_done <= 32'd0;
-      snap_rbg_cycles_max <= 16'd0;
-      snap_phase <= 24'd0;
-    end else if (take) begin
+    if (take) begin
       snap_status <= {1'b1, 4'd0, flags};
       snap_order_errors <= order_errors;
       snap_padded_rbgs <= padded_rbgs;
