@@ -87,3 +87,4 @@ t13,precoder,RTL 1.3 top with its own clock trunk and ECO stage on p24's partiti
 c17,both,ci from a clean clone of commit 0c9bb02 (RTL 1.3 and each block's clock and ECO stages): passed in 728 s,,,,,,
 w02,both,power by unit and by phase window on release 1.3's layouts (p24 and t13): partition 13.88 mW (cells 6.24 mW); top's own cells 12.39 mW; block 123.4 mW; windows 93.9 to 103.2 mW against 130.0 mW in the mapping window (no layout),,,,,,
 c18,both,ci from a clean clone of commit f2fc7b8: passed in 697 s,,,,,,
+v03,precoder,port cases of five interface faults (MBIST load across an opening beat; a session ended as its engines start; a beat at the BIST idle timeout; a clear before an APB reset; APB copies in a core reset): all five fail on the RTL of 1ae03aa and pass with the ingress and APB mends; locked bench passes (no layout),,,,,,
