@@ -409,12 +409,17 @@ beats of two RBGs never mix on the chain.
 ``apb_regs`` holds the registers in the ``apb_pclk`` domain. Configuration
 and ``clear`` reach the core through a holding register and a request and
 acknowledge handshake (toggle, two-flop synchronizers both ways). The
-holding register and the handshake flip-flops in the APB domain are reset by
-the core reset, synchronized to ``apb_pclk``, and not by ``apb_presetn``, so an
-APB reset never cuts a transfer short. A new transfer starts whenever none is
-outstanding, so the core's copy follows the registers continuously. Status,
-counters and phases come back the same way from a snapshot register in the
-core.
+holding register, a written ``clear`` that waits for the next transfer and
+the handshake flip-flops in the APB domain are reset by the core reset,
+synchronized to ``apb_pclk`` (the link reset), and not by ``apb_presetn``, so
+an APB reset never cuts a transfer short or loses a clear. A new transfer
+starts whenever none is outstanding, so the core's copy follows the
+registers continuously. Status, counters and phases come back the same way
+from a snapshot register in the core, which only a take of a request writes
+and which has no reset. Neither side loads the other's data in a core reset:
+the core takes nothing while its reset is asserted, the shadows never load
+in the link reset, and the link reset clears the holding register only with
+no transfer outstanding.
 
 ``tap_controller`` and the TAP registers run on ``tap_tck`` and are reset by
 ``tap_trst_n`` directly. ``bist_control`` runs on ``clk``. The MBIST request
