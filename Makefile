@@ -21,7 +21,7 @@ partition_RESETS := rst_n
 partition_SCAN_OUTPUTS := scan_out
 # synthesis aims 5% inside the period, since the solver's multipliers lost
 # 40 to 60 ps to placement at no margin (runs p09 and p10)
-$(BUILD)/partition/synth/precoder_partition.v: SYNTH_MARGIN = 0.05
+$(BUILD)/partition/synth/precoder_partition.v: private SYNTH_MARGIN = 0.05
 partition_GOALS := partition-abstract
 # the views are written from the routed and extracted partition
 partition_ABSTRACT_STAGE := 9_final

@@ -18,7 +18,7 @@ precoder_GOALS := precoder-picture precoder-congestion
 precoder_FLOW_INPUTS := flow/precoder/bumps.csv
 
 # the top keeps asynchronous resets in its synchronizers and the TAP, and the TAP's falling-edge TDO flop
-$(BUILD)/precoder/synth/precoder.v: SYNTH_DONT_USE := $(filter-out DFFASRHQNx1_* DFFL*,$(SYNTH_DONT_USE))
+$(BUILD)/precoder/synth/precoder.v: private SYNTH_DONT_USE := $(filter-out DFFASRHQNx1_* DFFL*,$(SYNTH_DONT_USE))
 
 # routed, and streamed with the partition's own layout in place of its abstract
 ROUTE_LEVELS += precoder
