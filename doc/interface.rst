@@ -268,7 +268,7 @@ changes nothing. Reserved bits read zero.
        weight RAM
 
 ``STATUS``, the counters and ``PHASE`` are copies of core state, renewed
-through a handshake about every 100 ns. A read returns a copy at most 400 ns
+through a handshake about every 80 ns. A read returns a copy at most 400 ns
 old, also while the core is in reset. A ``clear`` reaches the core within
 400 ns, and an event that the core counts after that is counted again.
 
