@@ -88,3 +88,5 @@ c17,both,ci from a clean clone of commit 0c9bb02 (RTL 1.3 and each block's clock
 w02,both,power by unit and by phase window on release 1.3's layouts (p24 and t13): partition 13.88 mW (cells 6.24 mW); top's own cells 12.39 mW; block 123.4 mW; windows 93.9 to 103.2 mW against 130.0 mW in the mapping window (no layout),,,,,,
 c18,both,ci from a clean clone of commit f2fc7b8: passed in 697 s,,,,,,
 v03,precoder,port cases of five interface faults (MBIST load across an opening beat; a session ended as its engines start; a beat at the BIST idle timeout; a clear before an APB reset; APB copies in a core reset): all five fail on the RTL of 1ae03aa and pass with the ingress and APB mends; locked bench passes (no layout),,,,,,
+t14,precoder,trial layouts with test_mode free in the top's stages: test_mode tree 286.6 ps held constant before and 118.6 ps free after on the same RTL; flow's top SS setup +174.9 ps and FF hold +10.1 ps,0.175,0.000,0.010,,,198182
+c19,both,ci from a clean clone of commit 2d6cece: the top's floorplan and scan check and the five port cases among its steps; passed in 650 s,,,,,,
