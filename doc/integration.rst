@@ -81,23 +81,23 @@ figures of the block.
    * - figure
      - limit
      - release 1.2 (run s05)
-     - release 1.3 layout (runs p24 and t13, not yet signed off)
+     - release 1.3 (recording run s09)
    * - insertion delay, ``clk`` pin to any flip-flop
      - 590 ps
      - 446 ps at SS, 332 ps at TT, 267 ps at FF
-     - 417 ps at SS, 318 ps at TT, 266 ps at FF
+     - 420 ps at SS, 325 ps at TT, 274 ps at FF
    * - skew across the block
      - 100 ps
      - 55 ps at SS, 42 ps at TT, 35 ps at FF
-     - 34 ps at SS, 27 ps at TT, 28 ps at FF
+     - 42 ps at SS, 41 ps at TT, 42 ps at FF
    * - spine flip-flops' insertion
      - 
      - 411 to 446 ps at SS
-     - 390 to 417 ps at SS
+     - 378 to 420 ps at SS
    * - insertion, ``apb_pclk`` and ``tap_tck`` pins to their flip-flops
      - 
      - 156 to 160 ps and 190 to 200 ps at SS
-     - 150 to 155 ps and 170 to 173 ps at SS
+     - 152 to 158 ps and 168 to 178 ps at SS
 
 The figures come from the flat timing of both levels' final netlists and
 parasitics in every mode. In release 1.3 the ``clk`` tree of the top is an
@@ -105,7 +105,7 @@ H-shaped trunk placed by the block's own clock stage: from the pin on the
 north edge down the centre channel to the middle of the spine, split east
 and west, and one tap for each partition column, which drives the column's
 two partition clock pins and its spine registers. The eight partition pins
-are reached within 2 ps of each other at SS. Inside a partition the unit
+are reached within 5 ps of each other at SS. Inside a partition the unit
 gates put a second gate level before 4,896 of its 11,051 flip-flops.
 
 The port budgets below count from the mean clock arrival at the block's
@@ -312,7 +312,19 @@ are release 1.2's. Its LEF, pins and timing figures are release 1.1's, so
 a chip that has placed release 1.1 takes release 1.2 without a change of
 floorplan.
 
-The following are not covered by that sign-off and stay with the chip
+Release 1.3 is a new RTL version and layout at both levels, made for
+power, with five port faults mended before its first full sign-off. Its
+recording run s09 (commit f428834) gave SIGNOFF PASS at the partition (29
+checks) and at the top (30 checks), and every own check passed: the block
+draws 123.3 mW in the peak window against 171.7 mW, and its drops add to
+1.02% VDD and 1.12% VSS at 1.25 times that power. ``make handoff`` built
+every view of that layout and passed all five read-backs (run h08). The run
+was made in two parts in one build folder, so the release run from a clean
+checkout is still to be made, and release 1.2 stays the release to
+integrate until then. Release 1.3's outline, pins and bump map are release
+1.2's.
+
+The following are not covered by these sign-offs and stay with the chip
 team:
 
 - The SRAM has no layout in the kit, so its 32 cells in the block GDS are

@@ -1106,17 +1106,17 @@ session. Clock pin slew at the typical corner is at most 60 ps.
 .. list-table::
    :header-rows: 1
 
-   * - figure, flat routed design (run p24 and t13, SS)
+   * - figure, flat routed design (run s09, SS)
      - limit
      - release 1.3
      - release 1.1 and 1.2 (run s05)
    * - ``clk`` pin to any flip-flop
      - 590 ps
-     - 417.1 ps
+     - 419.8 ps
      - 446.4 ps
    * - partition ``clk`` pin to its flip-flops, worst partition
      - 350 ps
-     - 218.4 ps
+     - 217.4 ps
      - 209.2 ps
    * - skew within a partition, worst partition
      - 80 ps
@@ -1124,24 +1124,25 @@ session. Clock pin slew at the typical corner is at most 60 ps.
      - 19.5 ps
    * - skew across the hierarchy
      - 100 ps
-     - 33.8 ps
+     - 42.3 ps
      - 55.3 ps
    * - spread of the eight partition pin arrivals, from the top's flow
      - 
-     - 2.1 ps
+     - 4.5 ps
      - 22 ps
 
-At TT and FF the flat figures of release 1.3 are 317.8 and 265.6 ps to any
-flip-flop, 163.9 and 134.4 ps from a partition's pin, 23.2 and 21.4 ps of
-skew within a partition and 26.6 and 27.8 ps across the hierarchy. The
+At TT and FF the flat figures of release 1.3 are 324.8 and 274.3 ps to any
+flip-flop, 163.0 and 133.5 ps from a partition's pin, 23.2 and 21.4 ps of
+skew within a partition and 41.1 and 41.5 ps across the hierarchy. The
 figures are the same in the three modes, since the modes change no clock
 path. The unit gates put a second gate before 4,896 of the partition's
-flip-flops. Its flip-flops then span 207 to 234 ps at SS (27.6 ps) against
-19.5 ps before, and its insertion grew by 9 ps, inside the 20 to 30 ps that
-the plan allowed for a unit gate. The trunk reaches the eight partition
-pins within 2.1 ps at SS, against 22 ps from the tree builder alone, and
-the top's flip-flops lie within the partitions' span, so the skew across
-the hierarchy fell from 55.3 to 33.8 ps.
+flip-flops. Its flip-flops then span 184 to 217 ps at SS in the flat design
+(30.6 ps) against 19.5 ps before, and its insertion grew by 8 ps, inside the
+20 to 30 ps that the plan allowed for a unit gate. The trunk reaches the
+eight partition pins within 4.5 ps at SS, against 22 ps from the tree
+builder alone. The skew across the hierarchy is the spread of the spine's
+gated flip-flops (377.6 to 419.8 ps at SS, against 383.2 to 408.6 ps for
+the ungated ones), 42.3 ps against 55.3 ps before.
 
 Power
 -----
@@ -1192,19 +1193,19 @@ shows too little.
      - power in the window
      - static drop at peak power
      - share
-   * - partition (runs s05 and s06)
-     - 19.6 mW, of which the SRAMs 7.6 mW
-     - 0.21% VDD (1.46 mV), 0.27% VSS (1.87 mV)
+   * - partition (run s09)
+     - 13.9 mW, of which the SRAMs 7.6 mW
+     - 0.19% VDD (1.35 mV), 0.20% VSS (1.38 mV)
      - 0.6%
-   * - top, partitions counted with their own run's power (runs s05 and s06)
-     - 14.6 mW of the top's own cells, 171.7 mW with the partitions
-     - 0.87% VDD (6.09 mV), 0.98% VSS (6.87 mV)
+   * - top, partitions counted with their own run's power (run s09)
+     - 12.3 mW of the top's own cells, 123.3 mW with the partitions
+     - 0.62% VDD (4.34 mV), 0.70% VSS (4.91 mV)
      - 1.8%
 
-The two levels' drops add to 1.25% at the peak, 1.56% at 1.25 times the
-peak, against 3% (the IR report, made from the release run s06, whose
-figures equal run s05's; regenerated from release 1.2's run s08, it gives
-the same figures).
+The two levels' drops add to 0.90% at the peak, 1.12% at 1.25 times the
+peak, against 3% (the IR report, made from the recording run s09). Release
+1.2 drew 171.7 mW in the same grid, and its drops added to 1.56% at 1.25
+times the peak (run s08).
 
 The clock gates of release 1.1 took the partition's power in the window
 from 22.5 to 19.6 mW and the block's from 198.4 to 171.7 mW (runs s04 and
@@ -1216,11 +1217,11 @@ goals of 19.7 and 171.8 mW.
 The unit gates of release 1.3 take a partition to 13.88 mW in the window
 (its cells from 12.03 to 6.24 mW) and the top's own cells from 14.64 to
 12.39 mW, so the block draws 123.4 mW (runs w01 and w02, which give the
-power of every unit before and after). Each level's sign-off configuration
-now holds its power to a goal at that figure (13.9 and 123.5 mW), so that a
-later change cannot lose the saving unseen. The drops in the table above
-are release 1.2's; release 1.3 draws less in the same grid, and its IR
-analysis is made in its first full sign-off run.
+power of every unit before and after). With the port mends the top's own
+cells draw 12.29 mW and the block 123.3 mW in the full sign-off run s09,
+which counts each partition with its own run's 13.88 mW. Each level's
+sign-off configuration holds its power to a goal at that figure (13.9 and
+123.5 mW), so that a later change cannot lose the saving unseen.
 
 SRAM power
 ~~~~~~~~~~
@@ -1788,6 +1789,10 @@ levels. It folds the APB copies' fix into ``rtl/top/apb_regs.sv``, so
 ``eco/`` is empty and make no longer builds release 1.2's ECO. It adds the
 unit gates and their assertions (Clock gates) and takes the test bypass out
 of the reset synchronizers (Clocks and resets). The bench, its vectors and
-the SRAM model are those of release 1.2, unchanged. The next change after
+the SRAM model are those of release 1.2, unchanged. Before its first full
+sign-off, release 1.3's RTL also took five mends at the ports (the SRS
+ingress's opening beat and idle timeout, the deal's grant after a BIST
+start, and the APB side's pending clear and copies under a core reset),
+each with a case in the port cases' testbench. The next change after
 release 1.3 is either a new RTL version with a full sign-off, or a patch in
 ``eco/`` with its ECO through the block's ECO stage.

@@ -90,3 +90,5 @@ c18,both,ci from a clean clone of commit f2fc7b8: passed in 697 s,,,,,,
 v03,precoder,port cases of five interface faults (MBIST load across an opening beat; a session ended as its engines start; a beat at the BIST idle timeout; a clear before an APB reset; APB copies in a core reset): all five fail on the RTL of 1ae03aa and pass with the ingress and APB mends; locked bench passes (no layout),,,,,,
 t14,precoder,trial layouts with test_mode free in the top's stages: test_mode tree 286.6 ps held constant before and 118.6 ps free after on the same RTL; flow's top SS setup +174.9 ps and FF hold +10.1 ps,0.175,0.000,0.010,,,198182
 c19,both,ci from a clean clone of commit 2d6cece: the top's floorplan and scan check and the five port cases among its steps; passed in 650 s,,,,,,
+s09,both,recording run of release 1.3 with the port mends (commit f428834; partition signed off on 5003d2a with the same inputs): SIGNOFF PASS at the partition (29) and the top (30) with --record; own checks passed; a first top run failed levels on a rewritten partition GDS,0.160,0.000,0.002,0,0,198182
+s09,partition,the same run's partition: SIGNOFF PASS with the power goal,0.050,0.000,0.011,0,0,19538

@@ -13,9 +13,9 @@ placed eight times, and a spine top with 32 SRAMs, scan and memory BIST.
 
 ![Routed top: eight partitions facing the spine](doc/pictures/precoder_routed.png)
 
-The picture is the routed top of release 1.3's layout (run t13, not yet
-signed off), with the partitions shown by their abstract (the routed
-partition is doc/pictures/partition_routed.png, and the top's clock tree
+The picture is the routed top of release 1.3's layout (recording run s09),
+with the partitions shown by their abstract (the routed partition is
+doc/pictures/partition_routed.png, and the top's clock tree
 doc/pictures/precoder_clock.png). Both come from
 `flow/common/final_picture.tcl`.
 
@@ -26,14 +26,16 @@ checks) and at its ECO's top (31 checks) against the release bars, every
 own check passed, and `make handoff` built and read back every view (run
 h07). Its views are the ones to integrate.
 
-**Release 1.3 is in progress on this branch and is not signed off.** It is
-a new RTL version and a new layout at both levels, made for power (see
-Release 1.3). Its layouts meet every limit that the sign-off tool's slack,
-electrical, clocks and power checks judge (runs p24 and t13), and its RTL
-passes the locked bench, coverage, mutation and fault checks at both
-levels, but no full `make signoff` has been run on it yet, so DRC, LVS,
-IR, equivalence, gate-level runs and the record are not judged. The
-figures below name the run that gave them.
+**Release 1.3 is on this branch; its recording run passed, and its release
+run has not been made.** It is a new RTL version and a new layout at both
+levels, made for power (see Release 1.3). The recording run s09 (commit
+f428834, runs/s09_recording.rst) gave SIGNOFF PASS at the partition (29
+checks) and at the top (30 checks), every own check passed, and `make
+handoff` built and read back every view (run h08). That run was made in two
+parts in one build folder rather than as one `make signoff` from a clean
+checkout, so release 1.3 is not released until the release run
+(`make -j2 signoff THREADS=4 RELEASE=1` from a clean checkout) passes. The
+figures below come from run s09 unless a row names another run.
 
 ## Release 1.3
 
@@ -68,10 +70,23 @@ Release 1.3 changes, against release 1.2:
   change; on this layout it found nothing to repair at either level;
 - the partition's hold repair margin raised from 10 to 13 ps (run p24);
 - the power goals tightened from 19.7 to 13.9 mW for a partition and from
-  171.8 to 123.5 mW for the block.
+  171.8 to 123.5 mW for the block;
+- five faults at the ports mended (run v03): the SRS ingress starts an
+  opening beat on the grant it was taken on and holds its BIST idle timeout
+  while a beat is on its way in, the deal holds its grant while the
+  partitions' ready settles after a BIST start, a written clear survives an
+  APB reset, and neither side of the configuration and status handshake
+  loads the other's data in a core reset; a testbench of these five cases
+  (`tb/port_cases_tb.sv`) runs in CI and with the own checks;
+- the top's layout stages leave `test_mode` free, as the partition's do, so
+  its net is buffered and repaired (run t14);
+- each level's synthesis settings are private to its netlist, so the
+  partition is synthesized alike whichever target reaches it first.
 
 The bench, its vectors and the SRAM model are those of release 1.2,
-unchanged. The outlines and the bump map are release 1.2's.
+unchanged. The outlines and the bump map are release 1.2's. No ECO script,
+patch or metal change stands apart from the build: `eco/` is empty, and the
+ECO stage of each block runs in every build.
 
 ## Releases
 
@@ -85,86 +100,91 @@ A clone carries no tags, so each release is named by its commit.
 
 ## Targets and results
 
-The release 1.3 column is this branch's layout: runs p24 (the partition)
-and t13 (the top), made in a working build at 4 threads, with the sign-off
-tool's slack, electrical, clocks and power checks, the project's own
-checks, and the RTL's function checks (runs/p24_unit_gates.rst,
-runs/precoder-t13_clock_trunk.rst, runs/w02_power_after.rst). It is not
-signed off. Release 1.2's figures are release 1.1's (recording run s05,
-release runs s06 and s08), with its ECO of the top. Slack is the sign-off
-tool's, with extracted parasitics and 5% OCV, in the worst mode.
+The release 1.3 column is the recording run s09 (commit f428834, 4
+threads): the sign-off tool's full run at both levels with `--record`, the
+project's own checks on the same layout, and the port cases. Release 1.2's
+figures are release 1.1's (recording run s05, release runs s06 and s08),
+with its ECO of the top. Slack is the sign-off tool's, with extracted
+parasitics and 5% OCV, in the worst mode.
 
-| target | specification | release 1.3 layout (p24, t13) | release 1.2 (s05 to s08) | source |
+| target | specification | release 1.3 (s09) | release 1.2 (s05 to s08) | source |
 |---|---|---|---|---|
 | carrier (137 RBGs, 16 beams) | at most 90,000 cycles | 78,569 | 78,569 | bench `+test=workload` |
 | longest RBG | at most 5,000 cycles | 4,641 | 4,641 | bench `+test=workload` |
-| partition sign-off | SIGNOFF PASS | not run in full; slack, electrical, clocks and power pass | SIGNOFF PASS at the release, 29 checks | sign-off tool |
-| top sign-off | SIGNOFF PASS | not run in full; slack, electrical and clocks pass | SIGNOFF PASS at the release, 31 checks | sign-off tool |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (recording run) | SIGNOFF PASS at the release, 29 checks | sign-off tool |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (recording run) | SIGNOFF PASS at the release, 31 checks | sign-off tool |
 | partition slack | not negative | setup +49.7 ps (SS), hold +10.8 ps (FF) | +50.2 ps, +8.7 ps | sign-off tool |
-| top slack (partitions by their views) | not negative | setup +160.7 ps (SS), hold +13.7 ps (FF) | +144.6 ps, +11.2 ps | sign-off tool |
-| flat slack across the hierarchy | not negative | setup +43.0 ps (SS), hold +11.0 ps (FF) | +42.5 ps, +8.7 ps | own script |
-| insertion, `clk` pin to any flop | at most 590 ps | 417 ps (SS), 318 ps (TT), 266 ps (FF) | 446, 332, 267 ps | own script |
-| insertion, partition pin to its flops | at most 350 ps | 218 ps (SS) | 209 ps | own script |
+| top slack (partitions by their views) | not negative | setup +159.6 ps (SS), hold +1.9 ps (FF) | +144.6 ps, +11.2 ps | sign-off tool |
+| flat slack across the hierarchy | not negative | setup +43.0 ps (SS), hold +2.1 ps (FF) | +42.5 ps, +8.7 ps | own script |
+| insertion, `clk` pin to any flop | at most 590 ps | 420 ps (SS), 325 ps (TT), 274 ps (FF) | 446, 332, 267 ps | own script |
+| insertion, partition pin to its flops | at most 350 ps | 217 ps (SS) | 209 ps | own script |
 | skew within a partition | at most 80 ps | 30.6 ps (SS) | 19.5 ps | own script |
-| skew across the hierarchy | at most 100 ps | 33.8 ps (SS) | 55 ps | own script |
-| clock gates | clock gating throughout | partition: 407 gates (5 unit gates), 10,421 of 11,051 flops behind a gate, 429 loading on every cycle; top: 293 gates (10 unit gates), 11,612 of 13,510, 1,794 loading on every cycle; at most two gates before a flop | partition 400 gates, 6,383 flops, 4,401 on every cycle; top 305, 7,151, 5,734 | own script |
+| skew across the hierarchy | at most 100 ps | 42.3 ps (SS) | 55 ps | own script |
+| clock gates | clock gating throughout | partition: 407 gates (5 unit gates), 10,421 of 11,051 flops behind a gate, 429 loading on every cycle; top: 294 gates (10 unit gates), 11,616 of 13,516, 1,795 loading on every cycle; at most two gates before a flop | partition 400 gates, 6,383 flops, 4,401 on every cycle; top 305, 7,151, 5,734 | own script |
 | power in the peak window, partition | goal at most 13.9 mW (19.7 mW before) | 13.88 mW (SRAMs 7.6 mW, an estimate) | 19.64 mW | sign-off tool |
-| power in the peak window, block | goal at most 123.5 mW (171.8 mW before) | 123.4 mW: eight partitions of 13.88 mW and the top's own cells, 12.39 mW (14.64 mW before), added as the top's full run adds them | 171.74 mW (top's own cells 14.64 mW) | sign-off tool, both levels' power runs |
-| static IR drop | 3% of 0.7 V per rail at 1.25 times peak, shared between the levels | not run on this layout | 1.56% VSS, 1.35% VDD (doc/ir_report.rst) | sign-off tool |
+| power in the peak window, block | goal at most 123.5 mW (171.8 mW before) | 123.3 mW, of which the top's own cells 12.29 mW (an estimate, since it rests on the SRAM model) | 171.74 mW (top's own cells 14.64 mW) | sign-off tool |
+| static IR drop | 3% of 0.7 V per rail at 1.25 times peak, shared between the levels | 1.02% VDD, 1.12% VSS (doc/ir_report.rst) | 1.35% VDD, 1.56% VSS | sign-off tool |
 | memory BIST and TAP on the final netlists | pass | 10 of 10 runs, all 32 SRAMs tested | the same | own script |
+| port cases (MBIST load across an opening beat, a session ended as its engines start, a beat at the BIST idle timeout, a clear before an APB reset, copies in a core reset) | as the interface gives them | 5 of 5 on the RTL (each failed before the mends, run v03) | | own script |
 | partition utilization at floorplan | 54% | 54.0% (64.3% routed) | 53.9% (63.1%) | own script |
 | channels between partitions | at most 10 um | 9.774 um | 9.774 um | own script |
-| SLVT share | at most 28% of instances | partition 6.0%, top 0.6%, all 5.5% | 7.1%, 0.6%, 6.5% | own script |
-| scan chains | flushed, clk chains within 10% | 2 and 17 chains flushed; 6,342 to 6,343 flops | 6,340 to 6,341 | own script |
+| SLVT share | at most 28% of instances | partition 6.0%, top 0.9%, all 5.5% | 7.1%, 0.6%, 6.5% | own script |
+| scan chains | flushed, clk chains within 10% | 2 and 17 chains flushed; 6,342 to 6,344 flops | 6,340 to 6,341 | own script |
 | no control output unknown after reset, partitions in reset | four-state simulation | passes, RTL and netlist, both levels | the same | own script |
 | coverage | at least 90% of lines and branches | 98.0% and 95.8% (partition); 98.4% and 95.4% (top) | 98.0% and 95.6%, 98.4% and 95.2% | sign-off tool |
 | mutants | sign-off's mutation check | passes: 26 of 30 and 17 of 20 (partition); 29 of 30 and 20 of 20 (top); survivors and reasons in the plan | 28 of 30 and 18 of 20, 29 of 30 and 20 of 20 | sign-off tool |
 | faults of the unit gates | each fails the bench | 4 of 4 (a gate closed a cycle early and a gate held open, at each level) | | sign-off tool |
-| schedule of one RBG | exact, as the interface gives it | 11 of 11 RBGs (bench on the RTL) | 11 of 11 | bench `+test=union` |
-| each reset alone in a BIST session | as the interface gives it | passes on the RTL | passes on release 1.2's RTL and netlists | bench `+test=bist_stuck` |
-| partition cells (synthesis) | about 26,000 planned, at most 52,000 | 46,427 | 46,361 | synthesis's log (1.3), sign-off tool (1.2) |
-| top cells (synthesis) | about 18,000 planned, at most 54,000 | 33,904 | 34,385 | synthesis's log (1.3), sign-off tool (1.2) |
+| schedule of one RBG | exact, as the interface gives it | 11 of 11 RBGs (bench), and the first RBG after a BIST session at every end offset tried (port cases) | 11 of 11 | bench `+test=union`, port cases |
+| each reset alone in a BIST session | as the interface gives it | passes | passes on release 1.2's RTL and netlists | bench `+test=bist_stuck` |
+| partition cells (synthesis) | about 26,000 planned, at most 52,000 | 46,423 | 46,361 | sign-off tool |
+| top cells (synthesis) | about 18,000 planned, at most 54,000 | 33,089 | 34,385 | sign-off tool |
 | outlines | at most 20,420 and 205,500 um2 | release 1.2's: partition 139.698 x 139.86 um (19,538 um2), block 596.754 x 332.1 um (198,182 um2) | the same | own script |
 
 ## Open items
 
-- Release 1.3 is not signed off. Its layouts have had the sign-off tool's
-  slack, electrical, clocks and power checks and the project's own checks,
-  but not a full `make signoff`: DRC, LVS, IR drop, equivalence of the
-  final netlists, gate-level runs, the levels check and the record are not
-  judged on them, the block's power goal of 123.5 mW has been set from the
-  two levels' power runs rather than from one full run of the top, the IR report
-  (doc/ir_report.rst) is still release 1.2's, and `make handoff` has not
-  been run from this layout. The recording run and the release run follow.
-- The partition's setup margin is 49.7 ps, 0.5 ps under release 1.1's
-  50.2 ps: the worst path, the mapping's gain product, loses 10 ps to the
-  skew between two leaves of the mapping gate's subtree
-  (runs/p24_unit_gates.rst). Every other margin is above release 1.1's.
-- Ungated registers (the plan, Clock gates): 429 partition and 1,794 top
+- Release 1.3's release run has not been made. Run s09 signed off both
+  levels, but in two parts: the partition on commit 5003d2a, whose
+  partition inputs equal f428834's, and the top afterwards in the same
+  build folder (runs/s09_recording.rst).
+- The top's hold margin is +1.9 ps (flat +2.1 ps), under release 1.1's
+  +11.2 ps. The worst endpoints are shift paths into the row DFT's gated
+  stages; raising them by the ECO stage took 749 buffers for 8 ps in a
+  trial, on branches that toggle in function, with the block 0.2 mW under
+  its power goal, so it was not taken (runs/s09_recording.rst). The
+  partition's setup margin is 49.7 ps, 0.5 ps under release 1.1's, for the
+  reason in runs/p24_unit_gates.rst.
+- The port cases run on the RTL outside the sign-off tool's bench, whose
+  files are locked, so its coverage and mutation checks do not see them.
+  The snapshot case reads the APB register block inside the design, since
+  the race it guards cannot be seen at the ports in a zero-delay run.
+- Ungated registers (the plan, Clock gates): 429 partition and 1,795 top
   flip-flops still load on every cycle (port registers, the SRS ingress's
   output register and the deal's bus register, which are not in the
   plan's table of unit gates, the status and BIST paths of the deal and
-  merge stages, counters, control and the TAP), and 201 and 104 bits have
-  an enable of one or two bits. 70 top registers with a synchronous reset
-  and a load enable stay ungated, the corner turn's `fill_rows` (16 bits)
-  among them for a reason not found.
+  merge stages, counters, control and the TAP), and 201 and 105 bits have
+  an enable of one or two bits. Top registers with a synchronous reset
+  and a load enable that stay ungated include the corner turn's
+  `fill_rows` (16 bits), for a reason not found.
 - The gate checks in the RTL are assertions, which the mutation check
   leaves out of its mutated netlist, so a mutant that only holds a gate
   open survives there while the RTL's own simulation stops on it (the
   plan, Mutants that survive). The union's, ingress's and egress's
   open-gate assertions repeat the terms of their own enable.
-- The ECO stage has repaired setup on a damaged copy of the partition, but
-  its hold, slew, capacitance and fanout repairs have not yet met a case
-  to repair, and its list of rerouted nets compares wire length and
+- The ECO stage has repaired setup on a damaged copy of the partition and
+  hold in a trial on the top, but it found nothing to repair on run s09's
+  layout at either level; its slew, capacitance and fanout repairs have
+  not met a case, and its list of rerouted nets compares wire length and
   bounding box only.
 - The top's trunk relies on the tree builder leaving the fixed trunk nets
   alone and building below the taps.
+- A stream written again, even from the same DEF, differs from the one
+  that the partition's sign-off judged, and the top's levels and power
+  checks then refuse the partition (run s09). `make signoff` writes each
+  stream once, ahead of its level's sign-off.
 - The hand-off SDCs are read back against the flow's SDC in a plain timer;
   in shift mode that timer must take the kit's clock gate output arc
   without its `when` condition, as the sign-off timer does (the
-  integration notes, Clocks). The timer's slack property of `test_mode`
-  reads -709 ps in func mode, where case analysis holds the port at 0 and
-  no path from it is timed (runs/h04_handoff_gated.rst).
+  integration notes, Clocks).
 - The kit gives the SRAM as an abstract only, so the block GDS holds 32
   empty SRAM cells for the chip's own SRAM layout. SRAM timing, power and
   IR drop rest on a typical-only SRAM model and are estimates, and the
@@ -182,8 +202,8 @@ tool's, with extracted parasitics and 5% OCV, in the worst mode.
   the mask), which costs power at fewer than 16 beams; the scratch RAM is
   held to no read limit by the SRAM model (the plan, Weaknesses known).
 - Of the substitution's values only `Y` is taken to its limit by a vector
-  case; `Z` and `Z'` stay far below theirs. The exact schedule is checked
-  only for RBGs that enter an idle block.
+  case; `Z` and `Z'` stay far below theirs. The bench's exact schedule is
+  checked only for RBGs that enter an idle block.
 - Known surviving mutants and other weaknesses: the plan, Verification.
 
 ## Using it
@@ -196,11 +216,14 @@ It runs the sign-off tool's lock, design, bench, coverage and mutation
 checks at both levels, each level's flow through scan stitch with an
 equivalence check of that netlist against the RTL, the early sign-off check
 of the constraints at both levels (the top's on partition views written
-from the placed partition), and the floorplan check. It passed in 12.1
-minutes on 15 cores from a clean clone of commit 0c9bb02 (run c17, release
-1.3's RTL and flow) and in 11.6 minutes from commit f2fc7b8 (run c18), with
-the power runs of this layout sharing the machine; the commits after it
-change documents and records only.
+from the placed partition), the floorplan and scan check of both levels'
+placed DEFs and flow settings (`scripts/check_floorplan.py`: at the top the
+pin edges, the partitions' rows, orientations and channels, the routing
+layers and the 17 chains), and the port cases (`tb/port_cases_tb.sv`, five
+interface cases at the SRS, TAP and APB ports on the RTL). It passed in 10.8
+minutes on 15 cores from a clean clone of commit 2d6cece (run c19), with the
+top's sign-off run sharing the machine; the commits after it change
+documents and records only.
 
 The full sign-off runs outside CI, from a clean checkout:
 
@@ -210,8 +233,8 @@ It takes both levels to GDS through the clock, route, ECO and final
 stages, runs the full sign-off at the partition (12 jobs) and then at the
 top (8 jobs), each recording its figures in runs/signoff.csv, and beside
 them the project's own checks: layout figures, clock gates, the scan
-flush, the four-state and reset check, flat timing across the hierarchy
-and memory BIST with the TAP on the final netlists. The defaults
+flush, the four-state and reset check, the port cases, flat timing across
+the hierarchy and memory BIST with the TAP on the final netlists. The defaults
 (`THREADS=4`, `PARTITION_SIGNOFF_JOBS=12`, `PRECODER_SIGNOFF_JOBS=8`) are
 those of the recorded runs, for 15 cores and 47 GB. `make -j2 signoff
 RELEASE=1` holds both levels to the release bars instead, which compare
@@ -224,7 +247,9 @@ the figures with the committed record; it took 2 h 31 min for release 1.2
 | `make partition-final`, `make precoder-final` | a level from synthesis to routed GDS, with its pictures |
 | `make partition-abstract`, `make precoder-abstract` | a level's LEF and its Liberty at SS, TT and FF |
 | `make signoff` | both levels to GDS, the full sign-off run at the partition and then at the top, and the project's own checks |
-| `make own-checks` | scan flush, four-state check, flat timing, layout figures, clock gates, block BIST |
+| `make own-checks` | scan flush, four-state check, port cases, flat timing, layout figures, clock gates, block BIST |
+| `make precoder-port-cases` | the five port cases on the RTL, one simulator run each |
+| `make check-floorplan-placed` | the floorplan and scan check of both levels' placed DEFs |
 | `make power-phases` | the sign-off tool's power in a window of each phase of a partition and at the top, and the block's power in each window (scripts/power.mk) |
 | `make power-units` | the peak window's power by unit and kind at both levels |
 | `make handoff` | the chip's deliverables under build/handoff/, read back by `make handoff-checks`, after `make signoff` |
@@ -249,7 +274,7 @@ which tool runs each step.
 |---|---|
 | rtl/ | the RTL: common wrappers, the partition and the top, as frozen |
 | sim/ | the SRAM's simulation model |
-| tb/ | the self-checking top-level testbench, the benches of the scan flush and the four-state check, and the SRAM monitor of the block BIST runs |
+| tb/ | the self-checking top-level testbench, the port cases' testbench, the benches of the scan flush and the four-state check, and the SRAM monitor of the block BIST runs |
 | model/ | the bit-exact reference model and the vector generator |
 | tests/cases/ | generated vectors |
 | designs/, signoff/ | design descriptions, sign-off configurations, the open items (signoff/pending) |
