@@ -93,3 +93,4 @@ c19,both,ci from a clean clone of commit 2d6cece: the top's floorplan and scan c
 s09,both,recording run of release 1.3 with the port mends (commit f428834; partition signed off on 5003d2a with the same inputs): SIGNOFF PASS at the partition (29) and the top (30) with --record; own checks passed; a first top run failed levels on a rewritten partition GDS,0.160,0.000,0.002,0,0,198182
 s09,partition,the same run's partition: SIGNOFF PASS with the power goal,0.050,0.000,0.011,0,0,19538
 h08,precoder,make handoff and make handoff-checks on the s09 build: LEF liberty GDS and stand-alone SDC read-backs met (420 s and 252 s),,,,,,
+c20,both,ci from a clean clone of commit d68342d (the recording run's records and documents): passed in 660 s,,,,,,

@@ -222,8 +222,8 @@ pin edges, the partitions' rows, orientations and channels, the routing
 layers and the 17 chains), and the port cases (`tb/port_cases_tb.sv`, five
 interface cases at the SRS, TAP and APB ports on the RTL). It passed in 10.8
 minutes on 15 cores from a clean clone of commit 2d6cece (run c19), with the
-top's sign-off run sharing the machine; the commits after it change
-documents and records only.
+top's sign-off run sharing the machine, and in 11.0 minutes from commit
+d68342d (run c20); the commits after it change documents and records only.
 
 The full sign-off runs outside CI, from a clean checkout:
 
